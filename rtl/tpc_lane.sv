@@ -412,11 +412,13 @@ module tpc_lane
 
   // Twiddle multiply, stage 1: radix-4 Booth digits of the held output
   // select multiples of the twiddle, and both products of each part are
-  // reduced to sum and carry rows. The twiddle arrives late from its
-  // generator, so it only feeds the row multiplexers.
+  // reduced to four rows. The twiddle arrives late from its generator, so
+  // it only feeds the row multiplexers. The last two carry-save levels sit
+  // in stage 2, which had the slack for them after placement.
 
   localparam int DIGITS = (SAMPLE_BITS + 1) / 2;
   localparam int ROWS = 2 * DIGITS + 2;
+  localparam int KEPT_ROWS = 4;
 
   function automatic int rows_after(int levels);
     int count;
@@ -429,7 +431,7 @@ module tpc_lane
   function automatic int tree_levels();
     int levels;
     levels = 0;
-    while (rows_after(levels) > 2)
+    while (rows_after(levels) > KEPT_ROWS)
       levels++;
     return levels;
   endfunction
@@ -490,8 +492,7 @@ module tpc_lane
     assign digit_q[t] = booth_digit(y_q_bits[2*t+2:2*t]);
   end
 
-  logic [ACC_BITS-1:0] m_sum [2];
-  logic [ACC_BITS-1:0] m_carry [2];
+  logic [ACC_BITS-1:0] m_rows [2][KEPT_ROWS];
   logic m_valid;
 
   // Part 0 is y_i w_i - y_q w_q, part 1 is y_i w_q + y_q w_i
@@ -543,8 +544,8 @@ module tpc_lane
     end
 
     always_ff @(posedge clk) begin
-      m_sum[part] <= tree[LEVELS][0];
-      m_carry[part] <= tree[LEVELS][1];
+      for (int r = 0; r < KEPT_ROWS; r++)
+        m_rows[part][r] <= tree[LEVELS][r];
     end
   end
 
@@ -555,17 +556,35 @@ module tpc_lane
       m_valid <= hold_valid[0];
   end
 
-  // Twiddle multiply, stage 2: final add, the result is the sum >> 17
+  // Twiddle multiply, stage 2: two carry-save levels and the final add, the
+  // result is the sum >> 17
 
-  logic [ACC_BITS-1:0] product_i;
-  logic [ACC_BITS-1:0] product_q;
+  logic [ACC_BITS-1:0] product [2];
 
-  assign product_i = m_sum[0] + m_carry[0];
-  assign product_q = m_sum[1] + m_carry[1];
+  for (genvar part = 0; part < 2; part++) begin : g_final
+    logic [ACC_BITS-1:0] a;
+    logic [ACC_BITS-1:0] b;
+    logic [ACC_BITS-1:0] c;
+    logic [ACC_BITS-1:0] d;
+    logic [ACC_BITS-1:0] first_sum;
+    logic [ACC_BITS-1:0] first_carry;
+    logic [ACC_BITS-1:0] second_sum;
+    logic [ACC_BITS-1:0] second_carry;
+
+    assign a = m_rows[part][0];
+    assign b = m_rows[part][1];
+    assign c = m_rows[part][2];
+    assign d = m_rows[part][3];
+    assign first_sum = a ^ b ^ c;
+    assign first_carry = ((a & b) | (a & c) | (b & c)) << 1;
+    assign second_sum = first_sum ^ first_carry ^ d;
+    assign second_carry = ((first_sum & first_carry) | (first_sum & d) | (first_carry & d)) << 1;
+    assign product[part] = second_sum + second_carry;
+  end
 
   always_ff @(posedge clk) begin
-    out_sample.i <= product_i[ACC_BITS-1:FRACTION_BITS];
-    out_sample.q <= product_q[ACC_BITS-1:FRACTION_BITS];
+    out_sample.i <= product[0][ACC_BITS-1:FRACTION_BITS];
+    out_sample.q <= product[1][ACC_BITS-1:FRACTION_BITS];
   end
 
   always_ff @(posedge clk) begin

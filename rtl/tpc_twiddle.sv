@@ -297,7 +297,8 @@ module tpc_twiddle
 
   logic [RESULT_BITS-1:0] c_sum [2];
   logic [RESULT_BITS-1:0] c_carry [2];
-  logic c_low_carry [2];
+  logic [SCALE-1:0] c_low_sum [2];
+  logic [SCALE-1:0] c_low_carry [2];
   logic [2:0] octant_4;
 
   // Part 0 is the cosine, part 1 the sine
@@ -350,15 +351,11 @@ module tpc_twiddle
       end
     end
 
-    // Only the carry out of the low 27 bits is kept
-    logic [SCALE:0] low;
-
-    assign low = (SCALE + 1)'(tree[LEVELS][0][SCALE-1:0]) + (SCALE + 1)'(tree[LEVELS][1][SCALE-1:0]);
-
     always_ff @(posedge clk) begin
       c_sum[part] <= tree[LEVELS][0][WIDE-1:SCALE];
       c_carry[part] <= tree[LEVELS][1][WIDE-1:SCALE];
-      c_low_carry[part] <= low[SCALE];
+      c_low_sum[part] <= tree[LEVELS][0][SCALE-1:0];
+      c_low_carry[part] <= tree[LEVELS][1][SCALE-1:0];
     end
   end
 
@@ -380,14 +377,22 @@ module tpc_twiddle
 
   // -floor(X / 2^27) is floor((~sum + ~carry + 2^27 + 1) / 2^27). The low
   // half of that add carries out exactly when the low half of sum + carry
-  // does not.
+  // does not. The carry out of the low half arrives as late as the high
+  // sums, so both values of each high sum are formed and the carry picks.
   for (genvar part = 0; part < 2; part++) begin : g_final
-    logic [RESULT_BITS-1:0] positive;
-    logic [RESULT_BITS-1:0] negative;
-    assign positive = c_sum[part] + c_carry[part] + RESULT_BITS'(c_low_carry[part]);
-    assign negative = ~c_sum[part] + ~c_carry[part] + RESULT_BITS'(1) + RESULT_BITS'(!c_low_carry[part]);
-    assign plus[part] = saturate(positive);
-    assign minus[part] = saturate(negative);
+    logic [SCALE:0] low;
+    logic low_carry;
+    logic [RESULT_BITS-1:0] positive [2];
+    logic [RESULT_BITS-1:0] negative [2];
+
+    assign low = (SCALE + 1)'(c_low_sum[part]) + (SCALE + 1)'(c_low_carry[part]);
+    assign low_carry = low[SCALE];
+    assign positive[0] = c_sum[part] + c_carry[part];
+    assign positive[1] = c_sum[part] + c_carry[part] + RESULT_BITS'(1);
+    assign negative[0] = ~c_sum[part] + ~c_carry[part] + RESULT_BITS'(2);
+    assign negative[1] = ~c_sum[part] + ~c_carry[part] + RESULT_BITS'(1);
+    assign plus[part] = saturate(positive[low_carry]);
+    assign minus[part] = saturate(negative[low_carry]);
   end
 
   // exp(-j 2 pi t / M) = (cos, -sin) from the first-octant (c, s)
