@@ -5,7 +5,7 @@ THREADS ?= 4
 BUILD ?= build/tpc
 SIGNOFF ?= signoff
 
-.PHONY: all model-check vectors bench mutants early ci signoff
+.PHONY: all model-check vectors bench mutants early ci signoff reset-sim reset-sim-bad scan-shift scan-shift-bad picture clock-report flow-figures
 
 all: bench
 
@@ -47,3 +47,41 @@ scan-shift-bad:
 	mkdir -p $(BUILD)/scan-bad
 	python3 scripts/break_chain.py $(SCAN_NETLIST) $(BUILD)/scan-bad/broken.v
 	! bash scripts/scan_shift.sh $(BUILD)/scan-bad/broken.v $(BUILD)/reports/scan_chains.txt $(BUILD)/scan-bad
+
+# Four-state reset simulation of a netlist, and the same run with the
+# resets never asserted, which the check must reject
+RESET_NETLIST ?= $(BUILD)/6_final.v
+reset-sim:
+	bash scripts/reset_sim.sh $(RESET_NETLIST) $(BUILD)/reset
+
+reset-sim-bad:
+	! bash scripts/reset_sim.sh $(RESET_NETLIST) $(BUILD)/reset-bad +assert_reset=0
+
+# The whole level from the RTL to the GDS, then sign-off in every mode and
+# corner and the project's own checks of the final layout. Every check runs
+# even when one before it fails.
+signoff: gds
+	@failed=""; \
+	$(SIGNOFF) run signoff/tpc.toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/6_final.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory flow-figures || failed="$$failed flow-figures"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
+
+# Clock insertion delay and skew of the final layout, one corner a session,
+# and the flow figures, both from sign-off's extraction and timing
+SIGNOFF_OUT ?= build/signoff/tpc
+clock-report:
+	for corner in slow:SS fast:FF; do \
+	    BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) CORNER=$${corner%%:*} SPEF=$(SIGNOFF_OUT)/parasitics/$${corner##*:}.spef \
+	    REPORT=$(BUILD)/reports/clock_$${corner%%:*}.rpt taskset -c $(CPUS) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	    > $(BUILD)/clock_$${corner%%:*}.log 2>&1 || { grep FAIL $(BUILD)/clock_$${corner%%:*}.log; tail -5 $(BUILD)/clock_$${corner%%:*}.log; exit 1; }; \
+	    cat $(BUILD)/reports/clock_$${corner%%:*}.rpt; \
+	done
+
+flow-figures:
+	python3 scripts/flow_figures.py --build $(BUILD) --spef $(SIGNOFF_OUT)/parasitics/SS.spef \
+	    --sta $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --report $(BUILD)/reports/flow_figures.rpt

@@ -1,4 +1,4 @@
-# tpc implementation flow through the clock tree
+# tpc implementation flow from the kit to the GDS
 
 THREADS ?= 4
 BUILD ?= build/tpc
@@ -30,13 +30,16 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: kit synth floorplan place cts ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: kit synth floorplan place cts route finish gds ci-flow check-floorplan check-floorplan-bad FORCE
 
 kit: $(KIT_DIR)/kit.tcl
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # kit
 $(STAMPS)/kit.sum: flow/kit/make_kit.py FORCE
@@ -80,6 +83,32 @@ $(STAMPS)/cts.sum: flow/tpc/cts.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)
 	$(checksum)
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(RUN_OPENROAD) flow/tpc/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+
+# routing
+$(STAMPS)/grt.sum: flow/tpc/route.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)/4_cts.odb FORCE
+	$(checksum)
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sum
+	ROUTE_STEP=global $(RUN_OPENROAD) flow/tpc/route.tcl > $(BUILD)/5_1_grt.log 2>&1 || { tail -20 $(BUILD)/5_1_grt.log; exit 1; }
+
+$(STAMPS)/route.sum: flow/tpc/route.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)/5_1_grt.odb FORCE
+	$(checksum)
+$(BUILD)/5_route.odb: $(STAMPS)/route.sum
+	ROUTE_STEP=detail $(RUN_OPENROAD) flow/tpc/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
+
+# final database and stream
+$(STAMPS)/finish.sum: flow/tpc/finish.tcl $(LIBRARY) $(BUILD)/5_route.odb FORCE
+	$(checksum)
+$(BUILD)/6_final.odb: $(STAMPS)/finish.sum
+	$(RUN_OPENROAD) flow/tpc/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+
+$(STAMPS)/gds.sum: flow/lib/stream_gds.py $(BUILD)/6_final.odb FORCE
+	$(checksum)
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sum
+	include_kit() { sed -n "s/^$$1 = //p" $(KIT_DIR)/kit.mk; }; \
+	klayout -zz -r flow/lib/stream_gds.py -rd tech_file="$$(include_kit KIT_LYT)" -rd lefs="$$(include_kit KIT_LEFS)" \
+	    -rd gds="$$(include_kit KIT_GDS)" -rd allow_empty="$$(include_kit KIT_GDS_EMPTY)" \
+	    -rd def_file=$(BUILD)/6_final.def -rd top=tpc -rd out=$(BUILD)/6_final.gds > $(BUILD)/6_final_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
 
 # floorplan and scan targets on the placed design (after global placement
 # unless CHECK_ODB names another stage)

@@ -339,6 +339,24 @@ if {[llength $lengths] == 8} {
     }
 }
 
+# SLVT share of the logic cells, fill and taps left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {100.0 * $slvt / max($cells, 1)}]
+if {$cells == 0 || $share > 25.0} {
+    fail [format "SLVT %d of %d cells (%.1f%%), at most 25%%" $slvt $cells $share]
+} else {
+    pass [format "SLVT %d of %d cells (%.1f%%)" $slvt $cells $share]
+}
+
 if {$failures} {
     puts "check_floorplan: $failures failures on $odb"
     exit 1

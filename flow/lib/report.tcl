@@ -10,7 +10,7 @@ proc report_stage {name} {
     set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
         incr cells
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -156,6 +156,50 @@ proc report_failing_units {name} {
     puts $file [format "%-30s %10s %12s" unit endpoints worst_ps]
     foreach unit [lsort [dict keys $count]] {
         puts $file [format "%-30s %10d %12.1f" $unit [dict get $count $unit] [dict get $worst $unit]]
+    }
+    close $file
+}
+
+# Wire and pin capacitance of every signal net at the slow corner, for the
+# correlation with extraction
+proc write_net_caps {file_name} {
+    set scene [sta::cmd_scene]
+    set file [open $file_name w]
+    puts $file "net,wire_ff,pin_ff"
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL"} continue
+        set wire [expr {[$net wire_capacitance $scene max] * 1e15}]
+        set pins [expr {[$net pin_capacitance $scene max] * 1e15}]
+        puts $file [format "%s,%.4f,%.4f" [get_full_name $net] $wire $pins]
+    }
+    close $file
+}
+
+# Setup slack of every endpoint at the slow corner and whether it meets the
+# stage margin (ps)
+proc write_endpoint_slacks {file_name margin} {
+    set file [open $file_name w]
+    puts $file "endpoint,slack_ps,meets_margin"
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10000000 \
+            -endpoint_path_count 1 -slack_max 1e9] {
+        set slack [expr {[$path_end slack] * 1e12}]
+        puts $file [format "%s,%.1f,%d" [get_full_name [$path_end pin]] $slack [expr {$slack >= $margin}]]
+    }
+    close $file
+}
+
+# Routed length of every signal net (um)
+proc write_net_lengths {file_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $file_name w]
+    puts $file "net,length_um"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        puts $file [format "%s,%.2f" [$net getName] [expr {double([$wire getLength]) / $dbu}]]
     }
     close $file
 }

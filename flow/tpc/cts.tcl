@@ -71,20 +71,66 @@ proc driver_location {net} {
     return [[lindex [$bterm getBPins] 0] getLocation]
 }
 
+# Flop that drives a net, through buffers and inverters that repair added
+proc driving_flop {net} {
+    for {set hops 0} {$hops < 8 && $net ne "NULL"} {incr hops} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return NULL
+        }
+        set net [$input getNet]
+    }
+    return NULL
+}
+
 # SRAM clock pins back on the register tree
+# Each macro goes on the leaf, under its own clock net, that clocks most of
+# the registers driving its address, data and control pins. Those registers
+# sit in the channel by its pins, so the macro and they see nearly the same
+# clock, and the macro's hold time is met with few buffers. The twiddle
+# tables are also written by the table loader, whose gate stops after the
+# fill, so only leaves of the macro's own net may be chosen. A macro whose
+# inputs come from no register on them takes the nearest leaf.
 foreach entry $macro_clocks {
     lassign $entry inst net
-    set box [[$inst findITerm clk] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-    set best $net
-    set best_distance -1
-    foreach leaf [clock_leaves $net] {
-        lassign [driver_location $leaf] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+    set leaves [clock_leaves $net]
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set flop [driving_flop [$iterm getNet]]
+        if {$flop eq "NULL"} continue
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$leaf in $leaves} {
+            dict incr votes [$leaf getName]
+        }
+    }
+    set best NULL
+    if {[dict size $votes]} {
+        set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+        set best [$block findNet [lindex $ranked 0]]
+    }
+    if {$best eq "NULL"} {
+        set box [[$inst findITerm clk] getBBox]
+        set best_distance -1
+        foreach leaf $leaves {
+            lassign [driver_location $leaf] lx ly
+            set distance [expr {abs($lx - [$box xMin]) + abs($ly - [$box yMin])}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
         }
     }
     [$inst findITerm clk] connect $best

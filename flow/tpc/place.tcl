@@ -57,7 +57,13 @@ if {$step eq "global"} {
     estimate_parasitics -placement
 
     # electrical repair
+    # The scan enable and test mode are constant in the functional mode, so
+    # repair would leave their nets, one with a pin on every flop, unbuffered.
+    # Their case analysis is lifted while the nets are repaired.
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
     repair_design
+    set_case_analysis 0 $test_ports
     repair_tie_fanout -separation 2 [lindex $kit(tie_lo) 0]/[lindex $kit(tie_lo) 1]
     repair_tie_fanout -separation 2 [lindex $kit(tie_hi) 0]/[lindex $kit(tie_hi) 1]
 

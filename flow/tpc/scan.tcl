@@ -74,33 +74,57 @@ proc stitch_scan_chains {chains report} {
         lappend first_stages {*}[first_stage_of $block $sync]
     }
 
-    # scan flops by location, in vertical bands of equal count
-    set flops {}
+    # Scan flops by clock branch, so that neighbours in a chain share a clock
+    # gate and shift without the skew between branches, which would need
+    # hold buffers on the scan inputs. Branches go west to east by their
+    # centre, and each is walked in vertical bands of 10 um, up one band and
+    # down the next.
+    set dbu [$block getDbUnitsPerMicron]
+    set band_width [expr {10 * $dbu}]
+    set branches [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL"} {
+            error "scan: [$inst getName] has no clock"
+        }
         lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+        dict lappend branches [$clock getName] [list $inst $x $y]
+    }
+    set order {}
+    dict for {clock members} $branches {
+        set centre [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+        lappend order [list $clock $centre]
+    }
+    set flops {}
+    foreach entry [lsort -integer -index 1 $order] {
+        set members [dict get $branches [lindex $entry 0]]
+        set bands [dict create]
+        foreach member $members {
+            dict lappend bands [expr {[lindex $member 1] / $band_width}] $member
+        }
+        set up 1
+        foreach band [lsort -integer [dict keys $bands]] {
+            set members [lsort -integer -index 2 [dict get $bands $band]]
+            if {!$up} {
+                set members [lreverse $members]
+            }
+            lappend flops {*}$members
+            set up [expr {!$up}]
+        }
     }
     set count [llength $flops]
     if {$count < $chains} {
         error "scan: only $count scan flops for $chains chains"
     }
-    set flops [lsort -integer -index 1 $flops]
 
     set out [open $report w]
     puts $out "# chain scan_in scan_out length, then the flops from scan_in to scan_out"
     set start 0
     for {set k 0} {$k < $chains} {incr k} {
         set length [expr {$count / $chains + ($k < $count % $chains ? 1 : 0)}]
-        # Each band is walked up its west half and down its east half, so that
-        # a chain starts and ends by the south edge, where its ports are.
-        set band [lsort -integer -index 1 [lrange $flops $start [expr {$start + $length - 1}]]]
-        set half [expr {[llength $band] / 2}]
-        set west [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
-        set east [lsort -integer -decreasing -index 2 [lrange $band $half end]]
-        set chain [concat $west $east]
+        set chain [lmap entry [lrange $flops $start [expr {$start + $length - 1}]] {lindex $entry 0}]
         incr start $length
-        set chain [lmap entry $chain {lindex $entry 0}]
 
         # A chain must not end on a synchronizer's first stage, whose output
         # would then also reach a port.

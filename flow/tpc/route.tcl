@@ -1,0 +1,61 @@
+# tpc routing: global route with repair, then detailed route and fill
+# (ROUTE_STEP = global or detail)
+source [file dirname [info script]]/setup.tcl
+
+set step $::env(ROUTE_STEP)
+set ::clock_tree_built 1
+
+if {$step eq "global"} {
+    load_stage 4_cts
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+
+    # Capacity kept back on each layer for the detailed router. M2 loses
+    # more, because the cell pins and the M1 rails' vias sit under it.
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3-M7 0.25
+    pin_access
+    global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    report_stage 5_1_before_repair
+
+    # repair against the route's own estimates
+    allow_slvt
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $margin(route,setup) -sequence unbuffer,vt_swap,sizeup,swap \
+        -skip_last_gasp -max_passes 2 -repair_tns $repair_tns
+    repair_timing -hold -hold_margin $margin(route,hold) -max_buffer_percent 5
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+    check_placement -verbose
+    global_connect
+
+    estimate_parasitics -global_routing
+    report_stage 5_1_grt
+    report_worst_paths 5_1_grt 20
+    report_failing_units 5_1_grt
+    write_net_caps $build/reports/5_1_grt.net_caps.csv
+    write_endpoint_slacks $build/reports/5_1_grt.slacks.csv $margin(route,setup)
+    save_stage 5_1_grt
+} else {
+    load_stage 5_1_grt
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+
+    detailed_route -output_drc $build/reports/5_2_route.drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
+        -top_routing_layer [lindex $routing_layers 1] -verbose 1
+    save_stage 5_2_route
+
+    # Filler cells close every row, so the wells and implants run through.
+    # The decap cells stay out, because their first metal could meet the
+    # routed wires.
+    filler_placement [lsearch -all -inline -glob $kit(fill) FILLER*]
+    check_placement -verbose
+    global_connect
+
+    estimate_parasitics -global_routing
+    report_stage 5_route
+    report_worst_paths 5_route 20
+    save_stage 5_route
+}

@@ -1,0 +1,90 @@
+# Clock insertion delay and skew of the final layout at one corner, overall
+# and at the port registers, from the extracted parasitics
+# (openroad -no_init -exit scripts/clock_report.tcl, with BUILD, KIT_DIR,
+# CORNER = slow or fast, SPEF and REPORT)
+
+source $::env(KIT_DIR)/kit.tcl
+set build $::env(BUILD)
+set corner $::env(CORNER)
+set spef $::env(SPEF)
+set report $::env(REPORT)
+foreach file [list $build/6_final.odb $spef] {
+    if {![file exists $file]} {
+        puts "CLOCK FAIL missing $file"
+        exit 1
+    }
+}
+
+# one corner, as sign-off times it
+set libs(slow) [concat $kit(lib,SS,LVT) $kit(lib,SS,SLVT) $kit(macro_libs)]
+set libs(fast) [concat $kit(lib,FF,LVT) $kit(lib,FF,SLVT) $kit(macro_libs,fast)]
+foreach lib $libs($corner) {
+    read_liberty $lib
+}
+read_db $build/6_final.odb
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc constraints/tpc_func.sdc
+set_propagated_clock [all_clocks]
+
+# Registers at the ports: the ends of paths from the inputs and the starts
+# of paths to the outputs, because every data port is registered at its pin.
+set port_registers {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+    dict set port_registers [get_full_name [[$path_end pin] instance]]/CLK 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+    set start [[$path_end path] start_path]
+    dict set port_registers [get_full_name [[$start pin] instance]]/CLK 1
+}
+
+# early and late arrival of the rising edge at a register clock pin (ps)
+proc arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            lappend times [expr {[[$paths next] arrival] * 1e12}]
+        }
+        $paths finish
+    }
+    return $times
+}
+
+# Arrivals are kept only once timing has been updated.
+sta::worst_slack_cmd max
+
+set file [open $report w]
+puts $file "clock insertion delay and skew, $corner corner, extracted parasitics"
+puts $file [format "%-10s %-14s %8s %9s %9s %9s %9s" clock registers count min_ps mean_ps max_ps skew_ps]
+set failures 0
+foreach clock {clk_core ring_clk} {
+    set all {}
+    set at_ports {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set times [arrival $pin]
+        if {![llength $times]} continue
+        set late [tcl::mathfunc::max {*}$times]
+        lappend all $late
+        if {[dict exists $port_registers [get_full_name $pin]]} {
+            lappend at_ports $late
+        }
+    }
+    foreach {group values} [list all $all ports $at_ports] {
+        if {![llength $values]} {
+            puts "CLOCK FAIL no $group registers of $clock"
+            incr failures
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $file [format "%-10s %-14s %8d %9.1f %9.1f %9.1f %9.1f" $clock $group [llength $values] $low $mean $high [expr {$high - $low}]]
+    }
+}
+close $file
+puts [exec cat $report]
+if {$failures} {
+    exit 1
+}
