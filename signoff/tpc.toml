@@ -1,11 +1,22 @@
 # Sign-off of the tpc block
-include = "signoff/tpc.limits.toml"
+include = ["signoff/tpc.limits.toml", "signoff/tpc.power.toml"]
 design = "design.json"
 
+# The flat level of 100,000 cells takes longer than the tools' default time.
+patience = 4
+
+[vars]
+build = "build/tpc"
+
 [files]
-synth = "build/tpc/1_synth.v"
-odb = "build/tpc/6_final.odb"
-gds = "build/tpc/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+# The feed points are written by the power-grid stage.
+[[rebuilt]]
+committed = "signoff/tpc.power.toml"
+built = "$build/power_sources.toml"
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -68,3 +79,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and the eight chains are stitched after global placement"
+
+# Clock-domain crossings, all inside tpc_regs and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.settings_ack_reg", "u_regs.settings_req_reg", "u_regs.settings_wanted_reg", "u_regs.status_ack_reg", "u_regs.status_req_reg"]
+reason = "four-phase request and acknowledge levels of the settings and status transfers, each through a two-stage tpc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.u_stage1"]
+reason = "asynchronous reset pin into the two-stage tpc_reset_sync of clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.u_stage1"]
+reason = "asynchronous reset pin into the two-stage tpc_reset_sync of ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold[*]_reg"]
+to = ["u_regs.status_copy[*]_reg"]
+reason = "status snapshot held in clk_core while the synchronized status request is high, taken on the ring side under that request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.settings_hold[*]_reg"]
+to = ["u_regs.clear_now[*]_reg", "u_regs.gain[*]_reg"]
+reason = "settings held on the ring side from the request until the acknowledge, taken in clk_core under the synchronized request"
