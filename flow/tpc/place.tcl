@@ -56,12 +56,13 @@ if {$step eq "global"} {
     set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
     estimate_parasitics -placement
 
-    # electrical repair
+    # port buffers and electrical repair
     # The scan enable and test mode are constant in the functional mode, so
-    # repair would leave their nets, one with a pin on every flop, unbuffered.
-    # Their case analysis is lifted while the nets are repaired.
+    # the port buffers and repair would leave out their nets, one with a pin
+    # on every flop. Their case analysis is lifted while the nets are repaired.
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
+    buffer_ports -inputs -outputs -buffer_cell [lindex $kit(buffer) 0]
     repair_design
     set_case_analysis 0 $test_ports
     repair_tie_fanout -separation 2 [lindex $kit(tie_lo) 0]/[lindex $kit(tie_lo) 1]
