@@ -96,6 +96,7 @@ proc driving_flop {net} {
 }
 
 # SRAM clock pins back on the register tree
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 # Each macro goes on the leaf, under its own clock net, that clocks most of
 # the registers driving its address, data and control pins. Those registers
 # sit in the channel by its pins, so the macro and they see nearly the same
@@ -133,8 +134,31 @@ foreach entry $macro_clocks {
             }
         }
     }
-    [$inst findITerm clk] connect $best
-    puts "cts: [$inst getName]/clk on [$best getName]"
+
+    # The macro's clock pin loads a leaf like 40 flops, so it gets a buffer
+    # of its own beside the pin, driven from the net above the chosen leaf.
+    # On the leaf itself a bank was clocked 100 ps after its registers, and
+    # through a buffer on the leaf still up to 80 ps after (run R09).
+    set pin [$inst findITerm clk]
+    set feed $best
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block $macro_buffer [$inst getName]_clock_buffer]
+    set net [odb::dbNet_create $block [$inst getName]_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set box [$pin getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {3 * $dbu}]
+    set x [expr {[$box xMin] <= [[$inst getBBox] xMin] + $dbu ? [$box xMin] - $step : [$box xMax] + $step}]
+    $buffer setLocation $x [expr {[$box yMin] - $step}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName]/clk on its own buffer from [$feed getName], above [$best getName]"
 }
 
 # timing with the built tree

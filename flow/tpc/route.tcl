@@ -43,8 +43,7 @@ if {$step eq "global"} {
     set_propagated_clock [all_clocks]
     set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
-    detailed_route -output_drc $build/reports/5_2_route.drc.rpt -bottom_routing_layer [lindex $routing_layers 0] \
-        -top_routing_layer [lindex $routing_layers 1] -verbose 1
+    detailed_route -output_drc $build/reports/5_2_route.drc.rpt -verbose 1
     save_stage 5_2_route
 
     # Filler cells close every row, so the wells and implants run through.
