@@ -59,10 +59,12 @@ reset-sim-bad:
 
 # The whole level from the RTL to the GDS, then sign-off in every mode and
 # corner and the project's own checks of the final layout. Every check runs
-# even when one before it fails.
+# even when one before it fails. SIGNOFF_ARGS=--record renews the figures in
+# runs/signoff.csv after a change that moves them.
+SIGNOFF_ARGS ?=
 signoff: gds
 	@failed=""; \
-	$(SIGNOFF) run signoff/tpc.toml || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/tpc.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/6_final.odb || failed="$$failed check-floorplan"; \

@@ -173,23 +173,32 @@ Clock gating uses ``tpc_clock_gate`` (the kit's ICG, with its test enable on ``s
 Floorplan
 ---------
 
-The outline is an L: a bounding box 1.3 times as wide as it is tall with its north-east corner cut out, 35% of the width by 40% of the height. Its size follows from 52% starting utilization, which counts the cells after the scan swap, the taps and the macros over the L's core area. The flow reads the cell area from the synthesized netlist, so the die follows the RTL. For the netlist of run R07 the numbers are these.
+The outline is an L: a bounding box 1.3 times as wide as it is tall with its north-east corner cut out, 35% of the width by 40% of the height. Its size follows from 52% starting utilization, which counts the cells after the scan swap, the taps and the macros over the L's core area. The flow reads the cell area from the synthesized netlist, so the die follows the RTL. For the netlist of run R10 the numbers are these.
 
 =================================== ====================
 Item                                Value
 =================================== ====================
-standard cells after the scan swap  10,910 um2
-taps                                221 um2
+standard cells after the scan swap  11,133 um2
+taps                                222 um2
 macros (six banks, two tables)      21,726 um2
-core area of the L                  63,232 um2
-starting utilization                51.96%
-die bounding box                    313.36 x 242.19 um
-notch, from its south-west corner   (205.20, 147.15) um
+core area of the L                  63,591 um2
+starting utilization                52.02%
+die bounding box                    314.44 x 242.73 um
+notch, from its south-west corner   (205.90, 147.42) um
 =================================== ====================
 
 The six banks stand in the west leg, top-aligned, in three facing pairs with their pins toward a channel between them, the left bank of each pair mirrored. Each channel holds its set's address, write and read registers. A placement blockage separates back-to-back banks of neighbouring sets. The strip under the banks takes the input path, the load and drain logic and the ring node, over the bit stream and ring pins on the south edge. The lanes, twiddle generators and output stage take the region under the notch, with the two twiddle tables on its east edge facing west and the sample pins on the notch's north-facing edge. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M7 vertical straps, M6 and M8 horizontal straps and M9 vertical straps, all trimmed to the L, and it is fed at M9 bumps on a 50 um grid per rail with VDD and VSS 25 um apart.
 
-Placement repairs setup to a margin of 60 ps, the clock tree stage to 30 ps and global routing to 10 ps, because the tree adds skew and the route adds detours over the west leg. The margins are kept in the flow library (flow/tpc/margins.tcl).
+Placement repairs setup to a margin of 60 ps, the clock tree stage to 30 ps and global routing to 10 ps, because the tree adds skew and the route adds detours over the west leg. The margins are kept in the flow library (flow/tpc/margins.tcl). After detailed routing the flow extracts the layout with the kit's rules and swaps cells on the paths that still fail to SLVT. A swap keeps the cell's footprint and pins, so the routing does not change.
+
+Clock tree and scan
+-------------------
+
+The ``clk_core`` tree is built from its south pin with BUFx4 to BUFx12, estimated on M5 and routed on M4 to M7. Each clock gate drives a subtree of its own, and the tree builder balances the gated branches against the free one. The ``ring_clk`` tree starts behind ``tpc_clock_mux``.
+
+The eight SRAM clock pins are taken off the clock net before the tree is built, because the tree builder would give them a tree of their own and clock them well ahead of the registers. Afterwards each gets a BUFx12 beside its pin, fed from the net above the leaf that clocks most of the registers driving its inputs. Only leaves of the macro's own clock net are candidates, so a twiddle table stays on its generator's branch and not on the table loader's, whose gate closes after the fill. A bank's clock pin has 25 fF, as much as 40 flip-flops, and hung on a leaf directly it was clocked 100 ps after its own registers and slowed them by 65 ps.
+
+Scan flip-flops are swapped in before placement and stitched after global placement. The flops are ordered by clock branch, each branch walked in vertical bands of 10 um (up one band and down the next) and the branches west to east, and the order is cut into eight chains of equal length. Neighbours in a chain then share a clock gate, so the scan inputs need no hold buffers for the skew between branches. Stitched by location alone, 1,075 scan inputs needed hold buffers after the tree. No chain ends on a synchronizer's first stage.
 
 Memories
 --------

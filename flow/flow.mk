@@ -30,7 +30,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: kit synth floorplan place cts route finish gds ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: kit synth floorplan place cts route eco finish gds views ci-flow check-floorplan check-floorplan-bad FORCE
 
 kit: $(KIT_DIR)/kit.tcl
 synth: $(BUILD)/1_synth.v
@@ -38,6 +38,7 @@ floorplan: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -95,8 +96,14 @@ $(STAMPS)/route.sum: flow/tpc/route.tcl constraints/tpc_func.sdc $(LIBRARY) $(BU
 $(BUILD)/5_route.odb: $(STAMPS)/route.sum
 	ROUTE_STEP=detail $(RUN_OPENROAD) flow/tpc/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
 
+# timing ECO on the routed database
+$(STAMPS)/eco.sum: flow/tpc/eco.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)/5_route.odb FORCE
+	$(checksum)
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
+	$(RUN_OPENROAD) flow/tpc/eco.tcl > $(BUILD)/5_eco.log 2>&1 || { tail -20 $(BUILD)/5_eco.log; exit 1; }
+
 # final database and stream
-$(STAMPS)/finish.sum: flow/tpc/finish.tcl $(LIBRARY) $(BUILD)/5_route.odb FORCE
+$(STAMPS)/finish.sum: flow/tpc/finish.tcl $(LIBRARY) $(BUILD)/5_eco.odb FORCE
 	$(checksum)
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sum
 	$(RUN_OPENROAD) flow/tpc/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
@@ -109,6 +116,18 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sum
 	    -rd gds="$$(include_kit KIT_GDS)" -rd allow_empty="$$(include_kit KIT_GDS_EMPTY)" \
 	    -rd def_file=$(BUILD)/6_final.def -rd top=tpc -rd out=$(BUILD)/6_final.gds > $(BUILD)/6_final_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+
+# hand-off views: GDS, abstract, netlist, parasitics and timing model of each
+# corner, and the constraints of both modes
+views: $(BUILD)/6_final.gds
+	for corner in slow fast; do \
+	    BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) CORNER=$$corner taskset -c $(CPUS) $(OPENROAD) -no_init -exit flow/tpc/views.tcl \
+	    > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/views/tpc.gds
+	cp $(BUILD)/6_final.v $(BUILD)/views/tpc.v
+	cp constraints/tpc_func.sdc constraints/tpc_shift.sdc $(BUILD)/views/
+	ls -l $(BUILD)/views
 
 # floorplan and scan targets on the placed design (after global placement
 # unless CHECK_ODB names another stage)

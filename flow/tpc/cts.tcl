@@ -161,6 +161,34 @@ foreach entry $macro_clocks {
     puts "cts: [$inst getName]/clk on its own buffer from [$feed getName], above [$best getName]"
 }
 
+# Useful skew for the lanes
+# The lanes' gated branches come out about 40 ps earlier than the store and
+# the address generator, so their paths into the lanes fail while the
+# lanes' paths back have 150 ps or more to spare (run R10 after the tree:
+# store to lane 1 -68 ps, lane 1 to store +199 ps, lane 1 to the address
+# generator +160 ps). A chain of buffers ahead of each lane's clock gate
+# delays the whole branch.
+set skew_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach gate [$block getInsts] {
+    if {![string match {g_lane*u_lane_gate/u_icg} [$gate getName]]} continue
+    set pin [$gate findITerm CLK]
+    set net [$pin getNet]
+    lassign [$gate getLocation] x y
+    for {set stage 0} {$stage < 3} {incr stage} {
+        set name [$gate getName]_skew_$stage
+        set buffer [odb::dbInst_create $block $skew_buffer $name]
+        set next [odb::dbNet_create $block ${name}_clock]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    $pin connect $net
+    puts "cts: [$gate getName] clocked through three buffers"
+}
+
 # timing with the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_eco
 set_propagated_clock [all_clocks]
 global_connect
 
