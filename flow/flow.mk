@@ -120,7 +120,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sum
 # hand-off views: GDS, abstract, netlist, parasitics and timing model of each
 # corner, and the constraints of both modes
 views: $(BUILD)/6_final.gds
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	    BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) CORNER=$$corner taskset -c $(CPUS) $(OPENROAD) -no_init -exit flow/tpc/views.tcl \
 	    > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	done

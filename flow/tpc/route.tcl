@@ -47,9 +47,13 @@ if {$step eq "global"} {
     save_stage 5_2_route
 
     # Filler cells close every row, so the wells and implants run through.
-    # The decap cells stay out, because their first metal could meet the
-    # routed wires.
-    filler_placement [lsearch -all -inline -glob $kit(fill) FILLER*]
+    # Each threshold flavour needs its own, and the decap cells stay out,
+    # because their first metal could meet the routed wires.
+    set fillers {}
+    foreach flavour {L SL} {
+        lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+    }
+    filler_placement $fillers
     check_placement -verbose
     global_connect
 

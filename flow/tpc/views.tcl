@@ -1,7 +1,7 @@
-# Hand-off views of the final layout for one corner (CORNER = slow or fast):
-# abstract, extracted parasitics and a timing model. Each corner runs in a
-# session of its own, because with both corners loaded the fast model took
-# the slow corner's clock-to-output and would hide hold misses at the top.
+# Hand-off views of the final layout for one corner (CORNER = slow, typical
+# or fast): abstract, extracted parasitics and a timing model. Each corner
+# runs in a session of its own, because with several corners loaded a fast
+# model takes the slow clock-to-output and would hide hold misses above.
 source $::env(KIT_DIR)/kit.tcl
 set build $::env(BUILD)
 set corner $::env(CORNER)
@@ -16,6 +16,7 @@ foreach lef $kit(macro_lefs) {
     read_lef $lef
 }
 set libs(slow) [concat $kit(lib,SS,LVT) $kit(lib,SS,SLVT) $kit(macro_libs)]
+set libs(typical) [concat $kit(lib,TT,LVT) $kit(lib,TT,SLVT) $kit(macro_libs)]
 set libs(fast) [concat $kit(lib,FF,LVT) $kit(lib,FF,SLVT) $kit(macro_libs,fast)]
 foreach lib $libs($corner) {
     read_liberty $lib
