@@ -13,13 +13,23 @@ foreach inst [$block getInsts] {
 }
 
 # parasitics from the kit's extraction rules, as sign-off extracts them
+# The extraction reaches the timer only through a SPEF, read for each
+# corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+write_spef $build/5_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_eco.spef
+}
 report_stage 5_eco_before
 
 # The ECO sees the parasitics that sign-off extracts, so it repairs to only
 # 5 ps past zero.
+# The router's database callbacks crash on a swap (signal 11 in
+# GlobalRouter::addDirtyNet) unless an incremental route has been opened.
+# It is never closed, since this session writes no routing.
 allow_slvt
+global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -max_passes 5 \
     -repair_tns 100
 report_stage 5_eco
