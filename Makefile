@@ -85,5 +85,6 @@ clock-report:
 	done
 
 flow-figures:
+	taskset -c $(CPUS) $(OPENROAD) -python -no_init scripts/net_lengths.py $(BUILD)/6_final.odb $(BUILD)/reports/6_final.net_lengths.csv
 	python3 scripts/flow_figures.py --build $(BUILD) --spef $(SIGNOFF_OUT)/parasitics/SS.spef \
 	    --sta $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --report $(BUILD)/reports/flow_figures.rpt

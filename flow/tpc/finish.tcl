@@ -8,5 +8,14 @@ global_connect
 
 save_stage 6_final
 write_def $build/6_final.def
-write_net_lengths $build/reports/6_final.net_lengths.csv
-write_verilog -remove_cells [concat $kit(fill) $kit(tap)] $build/6_final.v
+
+# The netlist leaves out the cells without logic, fill and taps.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v

@@ -1,0 +1,22 @@
+"""Routed length of every signal net of a database, for the flow figures.
+
+openroad -python -no_init scripts/net_lengths.py DATABASE CSV
+"""
+import csv
+import sys
+
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+with open(sys.argv[2], "w", newline="") as handle:
+    writer = csv.writer(handle)
+    writer.writerow(["net", "length_um"])
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() != "SIGNAL":
+            continue
+        writer.writerow([net.getName(), "%.2f" % (wire.getLength() / dbu)])
