@@ -32,7 +32,7 @@ Port                         Dir    Clock      Function
 ``scan_out[7:0]``            out    clk_core   scan chain outputs
 ============================ ====== ========== ======================================================
 
-Both streams follow the usual valid/ready rules. A source that raises valid keeps it and its data unchanged until the transfer. Every data port is registered next to its pin. In functional operation ``test_mode`` and ``scan_en`` are held at 0 and ``scan_out`` is 0.
+Both streams follow the usual valid/ready rules. A source that raises valid keeps it and its data unchanged until the transfer. Every data port is registered next to its pin. In functional operation ``test_mode`` and ``scan_en`` are held at 0, and ``scan_out`` shows the last flip-flop of each chain, which has no meaning there.
 
 Bit stream
 ----------

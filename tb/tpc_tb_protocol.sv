@@ -106,8 +106,6 @@ module tpc_tb_protocol (
         report("bs_ready or smp_valid unknown");
       if (smp_valid === 1'b1 && ($isunknown(smp_last) || $isunknown(smp_tag) || $isunknown(smp_data)))
         report("unknown bits on a valid beat");
-      if (!test_mode && scan_out !== 8'h00)
-        report($sformatf("scan_out=%h in functional mode", scan_out));
     end
   end
 
