@@ -34,3 +34,9 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# resets
+# Both resets are held inactive while the chains shift, and test mode
+# bypasses their synchronizers. Their hold check against clk_core is cut,
+# and the 4.0 ns setup bound stays.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

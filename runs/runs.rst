@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the whole design that decided something, failed ones too. Timing is at the slow corner (SS, 5% OCV, 10% on the SRAMs, 27 ps setup uncertainty) with ideal clocks, hold at the fast corner. Cells and area are after the stage named, with the macros counted in cells but not in the cell area. Overflow and DRC count only once the design is routed.
+Every run of the whole design that decided something, failed ones too. Timing is at the slow corner (SS, 5% OCV, 10% on the SRAMs, 27 ps setup uncertainty), with ideal clocks before the tree and estimated parasitics before detailed routing, and hold at the fast corner. Cells and area are after the stage named, with the macros counted in cells but not in the cell area. Overflow and DRC count only once the design is routed.
 
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 Run   RTL      Stage reached     WNS (ps)    TNS (ns)   Hold (ps)  Overflow  DRC   Cells    Area (um2)    Change against the run before
@@ -16,6 +16,10 @@ R05   c5e2cde  detailed place    -229        -54.2      -12.9      n/a       n/a
 R06   c5e2cde  detailed place    -58         -9.1       -12.9      n/a       n/a   91,817   11,628        as R05 with ABC at 450 ps, 3.8% SLVT
 R07   fcf4a67  detailed place    -70         -13.9      -12.9      n/a       n/a   92,157   11,645        output stage paths cut, chains end by their ports
 R08   fcf4a67  detailed place    -56         -0.2       -12.9      n/a       n/a   92,157   11,650        R07's placement with setup repair over every endpoint, 4.6% SLVT
+R09   fcf4a67  clock tree        -113        -1.85      +7.4       n/a       n/a   99,985   12,427        R08's placement, first tree, 5,415 hold buffers
+R09   fcf4a67  global route      -105        -1.52      +5.1       0         n/a   99,761   12,420        repair at global route, 7.0% SLVT
+R09   fcf4a67  detailed route    -47         -0.09      -3.8       0         0     99,761   12,420        extracted parasitics (kit rules)
+R09   fcf4a67  timing ECO        -13         -0.01      -3.8       0         0     99,761   12,420        92 cells swapped to SLVT on the routed database
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
-Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst.
+Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst.

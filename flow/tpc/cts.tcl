@@ -195,6 +195,79 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Ring domain in scan shift
+# In shift the ring domain takes clk_core through tpc_clock_mux and then its
+# own tree. Fed from a leaf of the clk_core tree, it was clocked about 300 ps
+# after the core registers, and 267 endpoints failed hold in shift at the
+# fast corner (run R10). The mux's clk_core input is moved up the clk_core
+# tree to the net whose arrival plus the ring tree's own insertion comes
+# closest to the core registers' mean arrival.
+proc late_arrival {pin} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set worst ""
+    while {[$paths has_next]} {
+        set time [[$paths next] arrival]
+        if {$worst eq "" || $time > $worst} {
+            set worst $time
+        }
+    }
+    $paths finish
+    return $worst
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set time [late_arrival $pin]
+        if {$time ne ""} {
+            set sum [expr {$sum + $time}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "cts: no clock arrival at [llength $pins] register pins"
+    }
+    return [expr {$sum / $count}]
+}
+
+sta::worst_slack_cmd max
+set mux [$block findInst u_ring_clock_mux/u_mux]
+if {$mux eq "NULL"} {
+    error "cts: no u_ring_clock_mux/u_mux"
+}
+set core_mean [mean_arrival [all_registers -clock clk_core -clock_pins]]
+set ring_insertion [expr {[mean_arrival [all_registers -clock ring_clk -clock_pins]] \
+    - [late_arrival [get_pins u_ring_clock_mux/u_mux/B1]]}]
+set target [expr {$core_mean - $ring_insertion}]
+
+# Candidates are the nets from the mux's own leaf up to the root, each timed
+# at its driver's output.
+set feed [[$mux findITerm A1] getNet]
+set best $feed
+set best_error ""
+while {$feed ne "NULL"} {
+    set driver NULL
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set time [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    set error [expr {abs($time - $target)}]
+    if {$best_error eq "" || $error < $best_error} {
+        set best $feed
+        set best_error $error
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+}
+[$mux findITerm A1] disconnect
+[$mux findITerm A1] connect $best
+puts [format "cts: ring clock mux fed from %s, %.0f ps off the target of %.0f ps" \
+    [$best getName] [expr {$best_error * 1e12}] [expr {$target * 1e12}]]
+estimate_parasitics -placement
+
 # repair
 # As after placement, the setup pass keeps to Vt swaps, sizing and pin
 # swaps to stay short, and runs without -max_iterations.
