@@ -80,16 +80,23 @@ foreach net_name {VDD VSS} {
             set bpin [odb::dbBPin_create $bterm]
             odb::dbBox_create $bpin $m9 $vx0 $y0 $vx1 $y1
             $bpin setPlacementStatus FIRM
+            # The pad is cut short where the strap ends, so the points are
+            # spread about the pad's own centre.
+            set middle [expr {($y0 + $y1) / 2}]
             for {set k -2} {$k <= 2} {incr k} {
-                set py [expr {$y + $k * ($y1 - $y0) / 5}]
-                lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($py) / $dbu}]]
+                set py [expr {$middle + $k * ($y1 - $y0) / 5}]
+                lappend points [list [expr {double($x) / $dbu}] [expr {double($py) / $dbu}]]
             }
         }
     }
     if {![llength $points]} {
         error "pdn: no bump site on $net_name"
     }
-    puts $sources "sources.$net_name = \[\n    [join $points ",\n    "],\n\]"
+    set lines {}
+    foreach point [lsort -real -index 0 [lsort -real -index 1 $points]] {
+        lappend lines [format {["M9", %.3f, %.3f]} {*}$point]
+    }
+    puts $sources "sources.$net_name = \[\n    [join $lines ",\n    "],\n\]"
     puts "pdn: [expr {[llength $points] / 5}] bumps on $net_name"
 }
 close $sources
