@@ -31,11 +31,11 @@ ci: model-check mutants ci-flow early check-floorplan
 early:
 	$(SIGNOFF) run signoff/tpc.toml --early $(BUILD)/3_1_global.odb
 
-# Layout picture of a placed or routed database
-PICTURE_ODB ?= $(BUILD)/3_place.odb
+# Layout picture of the final database (or of another stage by PICTURE_ODB)
+PICTURE_ODB ?= $(BUILD)/6_final.odb
 picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_CSV=$(BUILD)/picture.csv openroad -no_init -exit scripts/dump_placement.tcl
-	klayout -zz -r scripts/layout_picture.py -rd source=$(BUILD)/picture.csv -rd target=doc/images/tpc_placed.png
+	klayout -zz -r scripts/layout_picture.py -rd source=$(BUILD)/picture.csv -rd target=doc/images/tpc_layout.png
 
 # Scan shift through every chain of the placed netlist, and a broken chain
 # that the same check must reject

@@ -31,7 +31,7 @@ Interface                       Clock      Budget (each way)  Side
 ``scan_*``, ``test_mode``       clk_core   4.0 ns in shift    south edge
 =============================== ========== ================== ============================
 
-Inputs are characterized with a BUFx2_ASAP7_75t_L driver and outputs with a 5 fF load. In functional mode ``test_mode`` and ``scan_en`` must be tied low, and ``scan_out`` carries no functional timing.
+Inputs are characterized with a BUFx2_ASAP7_75t_L driver and outputs with a 5 fF load, and every port has a buffer next to its pin. In functional mode ``test_mode`` and ``scan_en`` must be tied low. The scan ports are then idle and are timed like the bit stream (455 ps), and ``scan_out`` shows the last flip-flop of each chain.
 
 Test
 ----
@@ -46,4 +46,6 @@ VDD and VSS enter on M9 bumps, each rail on a 50 um grid with the two rails offs
 Hand-off views
 --------------
 
-The block will be handed over as GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode. The Liberty views will be written from a constraint file without a driving cell on the clock port, each corner in a session of its own. The flow does not yet reach routing, so none of these views is built yet.
+``make views`` writes the hand-off views of the final layout into build/tpc/views: the GDS, an abstract LEF, the final netlist, a SPEF and a Liberty timing model for each of the slow, typical and fast corners, and the SDC of both modes. Each corner's model is written in a session of its own and from the functional constraints without their driving cells, because with several corners loaded a fast model takes the slow clock-to-output, and a driving cell on the clock port adds its delay to every arc. The SRAMs have only a typical Liberty view, so the fast model derates the same view. The SDC sources the sign-off tool's helper for port budgets (/opt/signoff/sdc.tcl), which the parent's flow must provide or replace by fixed reference pins.
+
+The views have not been built from run R10 yet, and the block is not signed off: see the README for its open items.

@@ -32,7 +32,7 @@ Protocol assertions run in every run: valid held with stable data, no transfer f
 Coverage and mutants
 --------------------
 
-Sign-off's coverage reaches 99.5% of lines and 98.7% of branches. The points left out are listed with their reasons in signoff/tpc.toml. The mutant check passes both bars (28 of 30 over all modules and 17 of 20 in control logic at commit fcf4a67). These survivors remain, and no test at the pins can show them, for the reasons given:
+Sign-off's coverage reaches 99.5% of lines and 98.7% of branches. The points left out are listed with their reasons in signoff/tpc.toml. The mutant check passes both bars (28 of 30 over all modules and 17 of 20 in control logic, run R10). These survivors remain, and no test at the pins can show them, for the reasons given:
 
 =============================================== ==================================================================================
 Survivor                                        Why the pins cannot show it
@@ -47,6 +47,8 @@ lane clock gate without its reset term          the lane's state has drained by 
 Own checks
 ----------
 
-``make scan-shift`` simulates shift through all eight chains of the placed netlist in Icarus and requires every chain to flush random bits after exactly its length. ``make scan-shift-bad`` shows it rejecting a netlist with one scan input tied low. ``make check-floorplan`` holds the placed design to the floorplan and scan targets, and ``make check-floorplan-bad`` shows it rejecting a database with one bank rotated.
+``make scan-shift`` simulates shift through all eight chains of a netlist in Icarus and requires every chain to flush random bits after exactly its length. ``make scan-shift-bad`` shows it rejecting a netlist with one scan input tied low. ``make reset-sim`` starts the final netlist with every flip-flop and memory word unknown, holds both resets for their minimum lengths and requires ``bs_ready``, ``smp_valid`` and ``ring_out_valid`` to be known at every edge from the third after release, and ``make reset-sim-bad`` shows it failing when the resets are never asserted. Only the handshake outputs are held to this, because the data outputs are qualified by them. ``make check-floorplan`` holds a placed or routed database to the floorplan, scan and SLVT targets, and ``make check-floorplan-bad`` shows it rejecting a database with one bank rotated.
 
-Not run yet: gate-level simulation, equivalence, the crossing check, the four-state reset simulation and every layout check, which need the routed block.
+Run R10 is the first on which the whole set ran. Sign-off's gate simulation passed all twelve runs on the synthesized and the final netlist, from three random starts and from all ones; the equivalence of the final netlist with the synthesized one and the crossing check passed; the scan shift simulation and the four-state reset simulation passed on the final netlist. The proof of the final netlist against the RTL (sign-off's rtl check) failed on register pairing, which the README and signoff/pending describe.
+
+On R10 the chain trace of ``check-floorplan`` first reported chains 1 and 2 broken, because it looked only one buffer ahead and followed the branch of a flop's output that leads to a bank. It now searches breadth first through buffers and inverters. The scan shift simulation of the same netlist passed.

@@ -36,3 +36,28 @@ detailed route      +20.5       0          -9.1        0         0         97,35
 =================== =========== ========== =========== ========= ========= ======== ========
 
 The detailed-route row is timed with the kit's extraction, the others with the flow's estimates.
+
+Global routing left no overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              843136        255097           30.26%             0 /  0 /  0
+   M3             1524614        313606           20.57%             0 /  0 /  0
+   M4             1176220        178715           15.19%             0 /  0 /  0
+   M5             1334621         38649            2.90%             0 /  0 /  0
+   M6             1074592         81722            7.60%             0 /  0 /  0
+   M7             1084063            35            0.00%             0 /  0 /  0
+
+The worst setup paths after routing, extracted, all met (ps):
+
+::
+
+   slack  start -> end                                                     depth
+    20.5  smp_ready -> u_output/head[63]_reg/D                                10
+    23.0  g_lane[0].u_lane/g_sum[1].c[9]_reg -> hold_i[0][16]_reg/D           23
+    24.9  u_mapper/pointer[1]_reg -> u_mapper/ld_sample[4]_reg/D              18
+    29.8  scan_in[0] -> u_regs/settings_hold[39]_reg/SI                        1
+    45.8  u_store/load_size[1]_reg -> u_addr_gen/.../at_limit[5]_reg/D        20
+
+The layout picture in the README is of this run's final database. The lanes spread beyond the region under the notch into the strip under the banks, lane 1 furthest.

@@ -259,6 +259,10 @@ foreach key {routing_layers clock_routing_layers} {
     }
 }
 # scan chains, traced from scan_in[k] to scan_out[k]
+proc ends_chain {net k} {
+    return [expr {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$k\]"] >= 0}]
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -276,45 +280,40 @@ for {set k 0} {$k < 8} {incr k} {
     }
     set net [$port getNet]
     set length 0
-    set hops 0
     while {1} {
         if {$net eq "NULL"} break
-        if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$k\]"] >= 0 && $length > 0} break
-        set next ""
-        set repeaters {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [[$iterm getMTerm] getName]
-            set master [[[$iterm getInst] getMaster] getName]
-            if {$pin eq "SI"} {
-                set next [$iterm getInst]
-            } elseif {[regexp {^(BUF|INV)} $master]} {
-                lappend repeaters [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
+        if {$length > 0 && [ends_chain $net $k]} break
 
-        # Repair after placement may put buffers or inverter pairs on the
-        # chain. They are followed without counting a stage, taking first
-        # the one that leads on to a scan input or to the port, because a
-        # flop's output can also feed an inverter of the logic.
-        if {$next eq "" && [llength $repeaters] && $hops < 1000} {
-            incr hops
-            set net [lindex $repeaters 0]
-            foreach candidate $repeaters {
-                if {$candidate eq "NULL"} continue
-                set leads [expr {[lsearch -exact [lmap b [$candidate getBTerms] {$b getName}] "scan_out\[$k\]"] >= 0}]
-                foreach iterm [$candidate getITerms] {
-                    if {[[$iterm getMTerm] getName] eq "SI"} {
-                        set leads 1
+        # Repair puts buffers and inverter pairs on the chain, and a flop's
+        # output can also feed repeaters of the logic, so the next scan input
+        # is searched for breadth first through repeaters.
+        set next ""
+        set pending [list $net]
+        set visited 0
+        while {[llength $pending] && $next eq "" && $visited < 1000} {
+            set current [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            incr visited
+            if {$current ne $net && [ends_chain $current $k]} {
+                set next end
+                set net $current
+                break
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next [$iterm getInst]
+                    break
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    set output [[[$iterm getInst] findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend pending $output
                     }
                 }
-                if {$leads} {
-                    set net $candidate
-                    break
-                }
             }
-            continue
         }
+        if {$next eq "end"} break
         if {$next eq "" || $length > $scan_flops} {
             set net NULL
             break

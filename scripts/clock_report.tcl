@@ -38,14 +38,18 @@ foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_pat
     dict set port_registers [get_full_name [[$start pin] instance]]/CLK 1
 }
 
-# early and late arrival of the rising edge at a register clock pin (ps)
-proc arrival {pin} {
+# early and late arrival of a clock's rising edge at a register clock pin
+# (ps). A path's tag names its corner, clock and edge.
+proc arrival {pin clock} {
     set vertex [lindex [$pin vertices] 0]
     set times {}
     foreach side {min max} {
         set paths [$vertex path_iterator rise $side]
         while {[$paths has_next]} {
-            lappend times [expr {[[$paths next] arrival] * 1e12}]
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> name] && $name eq $clock} {
+                lappend times [expr {[$path arrival] * 1e12}]
+            }
         }
         $paths finish
     }
@@ -63,7 +67,7 @@ foreach clock {clk_core ring_clk} {
     set all {}
     set at_ports {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set times [arrival $pin]
+        set times [arrival $pin $clock]
         if {![llength $times]} continue
         set late [tcl::mathfunc::max {*}$times]
         lappend all $late

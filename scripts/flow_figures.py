@@ -115,7 +115,7 @@ def main():
     net_share = sum(within(row[2], row[3]) for row in rows) / len(rows)
     wire_share = sum(within(row[4], row[5]) for row in rows if row[5] > 0) / len(rows)
     lines.append("global-route capacitance against extraction, nets over %.0f um" % LENGTH_UM)
-    lines.append("nets compared: %d of %d (the rest were made after global route)" % (len(rows), long_nets))
+    lines.append("nets compared: %d of %d over %.0f um in the routed design" % (len(rows), long_nets, LENGTH_UM))
     lines.append("net capacitance (wire and pins) within 10%%: %.1f%% (target %.0f%%)" % (100 * net_share, 100 * CAP_SHARE))
     lines.append("wire capacitance alone within 10%%: %.1f%%" % (100 * wire_share))
     lines.append("")

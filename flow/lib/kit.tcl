@@ -35,6 +35,23 @@ proc set_parasitics {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 
+    # Layer capacitance fitted to the kit's extraction. On run R10 the
+    # platform's values put the global-route estimate 10 to 15% above the
+    # extracted capacitance of nets over 10 um. A least-squares fit of one
+    # factor per layer, from each layer's share of every net's estimate,
+    # took the nets within 10% from 59.6% to 70.5%. Resistance stays the
+    # platform's, restated because set_layer_rc sets both.
+    foreach {layer resistance capacitance} {
+        M2 4.62311E-02 0.1539
+        M3 3.63251E-02 0.1269
+        M4 2.03083E-02 0.1589
+        M5 1.93005E-02 0.1265
+        M6 1.18619E-02 0.1245
+        M7 1.25311E-02 0.1714
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+
     # Clock nets are estimated on M5, where the tree is routed.
     set_wire_rc -clock -layer M5
 }

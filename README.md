@@ -2,29 +2,37 @@
 
 The tpc block turns one carrier's rate-matched PUSCH bits into DFT-spread, precoded frequency-domain samples for a handset modem's uplink. It scrambles the bits with the Gold sequence, maps them to pi/2-BPSK up to 256QAM, runs the DFT of transform precoding over every OFDM symbol (53 sizes from 12 to 3,240 points) and precodes the result onto two or four antenna ports. It is one flat ASAP7 block with six 2048x39 sample banks and two 256x64 twiddle tables, built to run at 1.1 GHz.
 
-![Placed tpc, cells coloured by unit](doc/images/tpc_placed.png)
+![Routed tpc, cells coloured by unit](doc/images/tpc_layout.png)
 
-The picture shows the L-shaped block after detailed placement (run R08): the six sample banks in the west leg, the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown.
+The picture shows the routed L-shaped block of run R10: the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-| --- | --- | --- | --- |
-| 3,240-point symbol interval | at most 12,000 cycles | 11,405 cycles | bench `test=workload`, fcf4a67 |
-| Bench (12 runs) | all pass | 12 of 12 pass | sign-off bench check, fcf4a67 |
-| Coverage | 90% of lines and branches | 99.5% and 98.7% | sign-off coverage check, 54a3b5d |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutant check, fcf4a67 |
-| clk_core after placement | WNS no worse than about -45 ps at SS | -56 ps, 13 endpoints failing | R08, fcf4a67 |
-| clk_core at sign-off | 909 ps at SS and FF, 5% OCV, 27/8 ps | not run: no routed layout yet | |
-| Cells | planned about 50,000, limit 100,000 | 83,303 after synthesis | R07, fcf4a67 |
-| Starting utilization | 52% of the L | 51.96% | R07 |
-| Outline | L, 1.3:1, notch 35% by 40% | 313.36 x 242.19 um, notch 34.5% by 39.2% | R07 |
-| SLVT share | at most 25% | 4.6% | R08 |
-| Scan | eight chains within one flop | 8 chains of 1,104 or 1,105, shift simulation passes | R07 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Extraction correlation | 10% for 90% of nets over 10 um | not measured yet | |
+Figures are from run R10 (`make signoff` in a clean clone, RTL of commit b544ec8, flow as recorded in runs/) unless the row says otherwise.
 
-The block is not signed off: it has not been routed, so most sign-off checks have not run. Placed timing misses its target by 11 ps in the lanes' twiddle multipliers and the twiddle generators (runs/). The design is larger than planned. Two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and the lanes came out at about 17,600 cells each against the 12,000 planned, mostly in the radix-3 and radix-5 constant products and the twiddle multiplier. RTL freeze has not been declared.
+| Target | Specification | Measured | Source |
+| --- | --- | --- | --- |
+| 3,240-point symbol interval | at most 12,000 cycles | 11,405 cycles | sign-off bench, R10 |
+| Bench on RTL and netlists | all runs pass | 12 of 12 on RTL; gate simulation 24 of 24 | sign-off bench and gatesim, R10 |
+| Coverage | 90% of lines and branches | 99.5% and 98.7% | sign-off coverage, R10 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, R10 |
+| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met in both modes at every corner | sign-off slack, R10 |
+| Hold | no negative slack, 8 ps | functional: -0.9 ps at SS on one scan input; shift: 268 endpoints, worst -484 ps | sign-off slack, R10 |
+| Port registers | within 5% of the period of the mean arrival | 3 of 406 over, worst 49.1 ps against 45.5 ps | sign-off clocks, R10 |
+| Cells | about 50,000 planned, limit 100,000 | 84,604 after synthesis, 97,351 placed | sign-off size, R10 |
+| Starting utilization | 52% of the L | 52.02% | floorplan, R10 |
+| Outline | L, 1.3:1, notch 35% by 40% | 314.44 x 242.73 um, core 63,591 um2 | floorplan, R10 |
+| SLVT share | at most 25% | 5.9% | check-floorplan, R10 |
+| Scan | eight chains within one flop | 8 chains of 1,148 or 1,149 | scan report, R10 |
+| Signals on M1 to M7 | no signal above M7 | RESULT_ROUTING | sign-off routing, R10 |
+| DRC, LVS | no marker beyond a stock block's | pass (DRC on 160 of 800 windows) | sign-off drc and lvs, R10 |
+| Static IR drop | at most 3% per rail | RESULT_IR | sign-off ir |
+| Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | 59.6% | flow-figures, R10 |
+| Global-route margin | no endpoint that meets it fails sign-off | 0 endpoints | flow-figures, R10 |
+
+The block is not signed off. The misses stand in signoff/pending with their figures and causes: hold in scan shift (the ring domain is clocked about 300 ps late behind its clock mux), one functional hold miss of 0.9 ps, three port registers over the skew window, the register matching of the RTL check, the feed points of the drop analysis, and the global-route capacitance figure. Fixes for the first, the drop analysis and the RTL check's naming are committed after R10 and have not yet been run through the whole flow. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
+
+RTL freeze: the RTL is frozen at commit b544ec8, from which R10 was built. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -43,8 +51,10 @@ The block is not signed off: it has not been routed, so most sign-off checks hav
 
 ## Building and checking
 
-`make ci` is the test command and runs what every landing runs: the model check, the bench, coverage and the mutants through sign-off, the flow through global placement with its checks, early sign-off on the placed database and the floorplan check (about 15 minutes on 7 cores). `make bench` runs the bench alone, `make place` the flow through detailed placement, `make cts` through the clock tree, `make scan-shift` the scan shift simulation of the placed netlist, and `make vectors` regenerates the test vectors from the model. `make picture` draws the placed picture.
+`make ci` is the test command and runs what every landing runs: the model check, the bench, coverage and the mutants through sign-off, the flow through global placement with its checks, early sign-off on the placed database and the floorplan check (about 15 minutes on 8 cores). `make signoff` builds the level from the RTL to the GDS (synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed routing, the timing ECO and the final stage), runs `signoff run signoff/tpc.toml` in both modes and every corner, and then the project's own checks of the final layout: `scan-shift`, `reset-sim` (a four-state Icarus simulation in which no handshake output is unknown after reset), `check-floorplan` (outline, utilization, macros, keep-outs, pin sides, routing layers, chains and the SLVT share), `clock-report` (insertion delay and skew overall and at the port registers, per corner) and `flow-figures` (the two flow figures with their correlation tables). It takes about three hours on 8 cores. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF of each corner, netlist and SDC), and `make picture` draws the layout. Stages are rebuilt when the checksum of their inputs changes. `THREADS` and `CPUS` pin a run to a fixed thread count, and a run repeats exactly at the same count.
 
-The project needs these tools on the path: `signoff` (the project's sign-off, version 1.6), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy. The ASAP7 kit is used as installed with OpenROAD flow scripts ($FLOW_HOME).
+The project's own checks are each seen to fail on a bad input: `make check-floorplan-bad` (a bank turned the wrong way), `make scan-shift-bad` (a broken chain) and `make reset-sim-bad` (the resets never asserted).
+
+The project needs these tools on the path: `signoff` (the project's sign-off, version 1.6), OpenROAD with its Python interface, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy. The ASAP7 kit is used as installed with OpenROAD flow scripts ($FLOW_HOME).
 
 The block is one flat level, so the flat timing across a hierarchy that the requirements ask of hierarchical designs does not apply.
