@@ -37,6 +37,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # resets
 # Both resets are held inactive while the chains shift, and test mode
-# bypasses their synchronizers. Their hold check against clk_core is cut,
-# and the 4.0 ns setup bound stays.
+# bypasses their synchronizers, so they are asynchronous inputs here as in
+# the functional mode: bounded to one shift period, with no hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

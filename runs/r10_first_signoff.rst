@@ -61,3 +61,89 @@ The worst setup paths after routing, extracted, all met (ps):
     45.8  u_store/load_size[1]_reg -> u_addr_gen/.../at_limit[5]_reg/D        20
 
 The layout picture in the README is of this run's final database. The lanes spread beyond the region under the notch into the strip under the banks, lane 1 furthest.
+
+Sign-off
+--------
+
+The first sign-off pass (42 minutes) failed rtl, ir, slack, clocks and record, with 25 checks passed and four not applicable:
+
+::
+
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 290 of 10184 registers' next states differ from the RTL
+   ERROR ir           0 of 2 items passed
+         error drop/VDD: power.sources: ['M9', 287.16, 138.92] lies on no wire of VDD
+   FAIL  slack        32 of 36 items passed
+         fail hold/func/SS: -0.000917 ns, scan_in[5] to g_lane[0].u_lane/acc_i[0][116]_reg/SI
+         fail hold/shift/SS: -0.48418 ns, rst_ring_n to u_ring_reset/u_stage1/D; 268 of 18807 endpoints miss
+         fail hold/shift/FF: -0.29647 ns, rst_ring_n to u_ring_reset/u_stage1/D; 269 of 18807 endpoints miss
+   FAIL  clocks       10 of 13 items passed
+         fail port_skew/func/SS/clk_core: 0.046774 ns (at most 0.04545); 3 of 406 port registers over
+   ERROR record       runs/signoff.csv has no row for tpc: run once with --record
+   figures: die_area_um2=76325 core_area_um2=73936 cell_area_um2=12426 wire_length_um=5.0074e+05
+            power_mw=93.302 setup_slack_ns=0.004484 hold_slack_ns=-0.48418
+
+Setup is met in both modes at every corner. Gate simulation passed all twelve bench runs on the synthesized and the final netlist from three random starts and all ones, and equivalence, crossings, structure, placement, macros, grid, routing (no signal above M7), electrical, DRC (160 of 800 windows) and LVS passed. Power on the workload is 93.3 mW at TT.
+
+The drop analysis stopped because two of the five feed points of each bump pad that the end of its strap cuts short lay beyond the strap. The power-grid stage now spreads the points about the pad's own centre (commit c0256c2), and the committed points were regenerated from R10's pads. The rtl check pairs registers by name, and synthesis had named some flops after another alias of their output net (digit_i for bits of hold_i), so 290 registers were compared with the wrong partners. The equivalence of the final and synthesized netlists passes, and gate simulation passes, so the netlist is not wrong, but the proof against the RTL is not complete.
+
+A second pass with --record followed on the same layout with the corrected feed points; its results are below.
+
+Own checks
+----------
+
+The make command that ran sign-off was stopped before its own checks, because its check of the final database depends on the whole chain of stages, and route.tcl had changed after R10's global route (in its detailed-route branch only). The checks were run directly on R10's files instead, each as its make target does:
+
+======================= ======================================================================= ==========
+Check                   Result                                                                  Verdict
+======================= ======================================================================= ==========
+scan shift              8 chains of 1,149 or 1,148 flops flush 65 or 66 random bits             pass
+four-state reset        420 samples of bs_ready, smp_valid and ring_out_valid known             pass
+floorplan and scan      outline 314.44 x 242.73 um, 52.04%, macros, keep-outs, pins, chains     pass
+SLVT share              5,762 of 97,351 cells (5.9%)                                            pass
+global-route margin     0 of 19,093 endpoints meet it at global route and fail sign-off        pass
+capacitance             59.6% of 9,647 nets over 10 um within 10% of extraction                 fail
+======================= ======================================================================= ==========
+
+The floorplan check first reported chains 1 and 2 broken after 1,061 and 813 flops. It had followed a flop's output through a buffer towards a bank instead of the hold buffer towards the next scan input, and it now searches breadth first. The shift simulation of the same netlist passed.
+
+Clock insertion delay and skew, from sign-off's extraction (ps):
+
+======== ========== ========= ====== ====== ====== =====
+Corner   Clock      Registers Min    Mean   Max    Skew
+======== ========== ========= ====== ====== ====== =====
+SS       clk_core   all 8,928 340.6  392.3  466.7  126.1
+SS       clk_core   ports 406 341.8  383.5  442.8  101.0
+SS       ring_clk   all 271   193.2  204.8  236.7  43.5
+FF       clk_core   all 8,928 199.1  236.7  298.8  99.7
+FF       clk_core   ports 406 200.0  235.4  290.0  90.0
+FF       ring_clk   all 271   111.1  120.5  146.2  35.1
+======== ========== ========= ====== ====== ====== =====
+
+The clk_core spread includes the 50 ps of useful skew that the lanes were given.
+
+Correlation of global-route capacitance with extraction, nets over 10 um (fF):
+
+============ ====== ======== ======== ======== ==========
+Length (um)  Nets   Estimate Extracted Ratio   Within 10%
+============ ====== ======== ======== ======== ==========
+10 to 20     4,099  5.54     5.12      1.103   60.3%
+20 to 50     3,585  12.90    11.88     1.103   64.0%
+50 to 100    1,777  22.45    20.29     1.152   50.0%
+100 to 200   184    28.36    25.75     1.139   50.0%
+over 200     2      72.40    64.49     1.113   50.0%
+============ ====== ======== ======== ======== ==========
+
+Correlation of global-route setup slack with sign-off, slow corner, functional mode (ps):
+
+================== ========== ================ ================= ========
+Slack at route     Endpoints  Mean at route    Mean at sign-off  Failing
+================== ========== ================ ================= ========
+below 0            2          -10.1            18.4              0
+0 to 10            3          7.1              34.3              0
+10 to 30           315        21.9             51.1              0
+30 to 100          1,802      63.7             97.2              0
+100 and above      16,971     853.6            867.7             0
+================== ========== ================ ================= ========
+
+The estimate is pessimistic for setup by about 30 ps at the critical endpoints and optimistic for hold by about 10 ps. A single factor on every layer's capacitance would have brought 72% of the nets within 10%, and a least-squares factor per layer 70.5%, both on R10's own nets. The per-layer factors are now in the flow library; the rest of the spread comes from global and detailed routes that differ net by net, which no layer factor removes.

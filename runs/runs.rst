@@ -20,6 +20,10 @@ R09   fcf4a67  clock tree        -113        -1.85      +7.4       n/a       n/a
 R09   fcf4a67  global route      -105        -1.52      +5.1       0         n/a   99,761   12,420        repair at global route, 7.0% SLVT
 R09   fcf4a67  detailed route    -47         -0.09      -3.8       0         0     99,761   12,420        extracted parasitics (kit rules)
 R09   fcf4a67  timing ECO        -13         -0.01      -3.8       0         0     99,761   12,420        92 cells swapped to SLVT on the routed database
+R10   b544ec8  detailed place    +20         0          -13.0      n/a       n/a   91,042   11,751        lane multiplier and twiddle carry split, chains by clock branch
+R10   b544ec8  clock tree        -33         -0.06      +8.9       n/a       n/a   97,256   12,408        macro clock buffers, useful skew for the lanes, 3,722 hold buffers
+R10   b544ec8  global route      -17         -0.02      +1.3       0         n/a   97,351   12,416        5.9% SLVT
+R10   b544ec8  sign-off          +4.5        0          -296       0         0     97,351   12,426        both modes at every corner, extracted; shift hold fails
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
-Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst.
+Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst, r10_first_signoff.rst.
