@@ -48,4 +48,4 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the final layout into build/tpc/views: the GDS, an abstract LEF, the final netlist, a SPEF and a Liberty timing model for each of the slow, typical and fast corners, and the SDC of both modes. Each corner's model is written in a session of its own and from the functional constraints without their driving cells, because with several corners loaded a fast model takes the slow clock-to-output, and a driving cell on the clock port adds its delay to every arc. The SRAMs have only a typical Liberty view, so the fast model derates the same view. The SDC sources the sign-off tool's helper for port budgets (/opt/signoff/sdc.tcl), which the parent's flow must provide or replace by fixed reference pins.
 
-The views have not been built from run R10 yet, and the block is not signed off: see the README for its open items.
+The views of run R10 were written by flow/tpc/views.tcl, one session for each corner, on R10's final database. The block is not signed off: see the README for its open items.

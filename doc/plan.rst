@@ -189,7 +189,7 @@ notch, from its south-west corner   (205.90, 147.42) um
 
 The six banks stand in the west leg, top-aligned, in three facing pairs with their pins toward a channel between them, the left bank of each pair mirrored. Each channel holds its set's address, write and read registers. A placement blockage separates back-to-back banks of neighbouring sets. The strip under the banks takes the input path, the load and drain logic and the ring node, over the bit stream and ring pins on the south edge. The lanes, twiddle generators and output stage take the region under the notch, with the two twiddle tables on its east edge facing west and the sample pins on the notch's north-facing edge. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M7 vertical straps, M6 and M8 horizontal straps and M9 vertical straps, all trimmed to the L, and it is fed at M9 bumps on a 50 um grid per rail with VDD and VSS 25 um apart.
 
-Placement repairs setup to a margin of 60 ps, the clock tree stage to 30 ps and global routing to 10 ps, because the tree adds skew and the route adds detours over the west leg. The margins are kept in the flow library (flow/tpc/margins.tcl). After detailed routing the flow extracts the layout with the kit's rules and swaps cells on the paths that still fail to SLVT. A swap keeps the cell's footprint and pins, so the routing does not change.
+Placement repairs setup to a margin of 60 ps, the clock tree stage to 30 ps and global routing to 10 ps, because the tree adds skew and the route adds detours over the west leg. In run R10 the worst endpoint went from +20 ps after placement to -33 ps after the tree, and the global route before repair cost another 13 ps, while extraction then read 37 ps better than the global-route estimate. The margins are kept in the flow library (flow/tpc/margins.tcl). After detailed routing the flow extracts the layout with the kit's rules and swaps cells on the paths that still fail to SLVT. A swap keeps the cell's footprint and pins, so the routing does not change.
 
 Clock tree and scan
 -------------------

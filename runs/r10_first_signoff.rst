@@ -147,3 +147,30 @@ below 0            2          -10.1            18.4              0
 ================== ========== ================ ================= ========
 
 The estimate is pessimistic for setup by about 30 ps at the critical endpoints and optimistic for hold by about 10 ps. A single factor on every layer's capacitance would have brought 72% of the nets within 10%, and a least-squares factor per layer 70.5%, both on R10's own nets. The per-layer factors are now in the flow library; the rest of the spread comes from global and detailed routes that differ net by net, which no layer factor removes.
+
+Second sign-off pass
+--------------------
+
+The second pass ran on the same layout and recorded its figures in runs/signoff.csv. The checkout had been fast-forwarded to c0256c2 for the corrected feed points, which also brought the first attempt at cutting the resets' hold in shift (ea10bb3). The drop analysis passed:
+
+::
+
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 2.1286 % (at most 3), 14.9 mV at clkbuf_leaf_135_g_lane[1].lane_clk (121.824, 4.59)
+         drop/VSS: 1.856 % (at most 3), 13 mV
+
+With the reset pins out of the shift-mode hold check, 127 endpoints still failed hold in shift, worst -450 ps at SS and -271 ps at FF, all on the ring domain's clock. That SDC cut only the hold of the resets, so the constrained check failed on it (port_hold: rst_core_n, rst_ring_n). Commit 05beef1 bounds them with a set_max_delay as in the functional mode, and the early check then passes constrained on the placed database; it has not been through a full pass. The rebuilt check failed as expected, since R10's built feed points came from the stage before the fix.
+
+==================== ================================ ================================
+Check                First pass                       Second pass
+==================== ================================ ================================
+ir                   error (feed point off a strap)   pass, 2.13% VDD, 1.86% VSS
+slack, shift hold    268 endpoints, -484 ps           127 endpoints, -450 ps
+constrained          pass                             fail (reset bound in shift)
+rebuilt              pass                             fail (feed points changed)
+record               error (no runs/signoff.csv)      written
+==================== ================================ ================================
+
+Hand-off views were written from R10's final database with flow/tpc/views.tcl, one session for each of the slow, typical and fast corners.
+
+Not run on R10: the fix for the ring domain's clock in shift (ea10bb3) and the fitted layer capacitance, which need a new run from the clock tree and from placement.

@@ -16,21 +16,22 @@ Figures are from run R10 (`make signoff` in a clean clone, RTL of commit b544ec8
 | Bench on RTL and netlists | all runs pass | 12 of 12 on RTL; gate simulation 24 of 24 | sign-off bench and gatesim, R10 |
 | Coverage | 90% of lines and branches | 99.5% and 98.7% | sign-off coverage, R10 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, R10 |
-| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met in both modes at every corner | sign-off slack, R10 |
-| Hold | no negative slack, 8 ps | functional: -0.9 ps at SS on one scan input; shift: 268 endpoints, worst -484 ps | sign-off slack, R10 |
+| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met in both modes at every corner, worst +4.5 ps | sign-off slack, R10 |
+| Hold | no negative slack, 8 ps | functional: -0.9 ps at SS on one scan input; shift: 127 endpoints, worst -450 ps | sign-off slack, R10 second pass |
+| Clock insertion and skew | recorded | clk_core 341 to 467 ps at SS, skew 126 ps with the lanes' 50 ps of useful skew; ring_clk skew 44 ps | clock-report, R10 |
 | Port registers | within 5% of the period of the mean arrival | 3 of 406 over, worst 49.1 ps against 45.5 ps | sign-off clocks, R10 |
 | Cells | about 50,000 planned, limit 100,000 | 84,604 after synthesis, 97,351 placed | sign-off size, R10 |
 | Starting utilization | 52% of the L | 52.02% | floorplan, R10 |
 | Outline | L, 1.3:1, notch 35% by 40% | 314.44 x 242.73 um, core 63,591 um2 | floorplan, R10 |
 | SLVT share | at most 25% | 5.9% | check-floorplan, R10 |
 | Scan | eight chains within one flop | 8 chains of 1,148 or 1,149 | scan report, R10 |
-| Signals on M1 to M7 | no signal above M7 | RESULT_ROUTING | sign-off routing, R10 |
+| Signals on M1 to M7 | no signal above M7 | none above M7, no router violation | sign-off routing, R10 |
 | DRC, LVS | no marker beyond a stock block's | pass (DRC on 160 of 800 windows) | sign-off drc and lvs, R10 |
-| Static IR drop | at most 3% per rail | RESULT_IR | sign-off ir |
+| Static IR drop | at most 3% per rail | VDD 2.13% (14.9 mV), VSS 1.86% (13 mV) | sign-off ir, R10 second pass |
 | Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | 59.6% | flow-figures, R10 |
 | Global-route margin | no endpoint that meets it fails sign-off | 0 endpoints | flow-figures, R10 |
 
-The block is not signed off. The misses stand in signoff/pending with their figures and causes: hold in scan shift (the ring domain is clocked about 300 ps late behind its clock mux), one functional hold miss of 0.9 ps, three port registers over the skew window, the register matching of the RTL check, the feed points of the drop analysis, and the global-route capacitance figure. Fixes for the first, the drop analysis and the RTL check's naming are committed after R10 and have not yet been run through the whole flow. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
+The block is not signed off. R10's sign-off ran twice on the same layout: the first pass stopped the drop analysis on misplaced feed points, and the second, with the points corrected and the run's figures recorded, gave the drop figure. The misses stand in signoff/pending with their figures and causes: hold in scan shift (the ring domain is clocked about 300 ps late behind its clock mux), one functional hold miss of 0.9 ps, three port registers just outside the skew window, the register pairing of the proof against the RTL, the feed points' built copy, and the global-route capacitance figure. The fix for the shift clock and the fitted layer capacitance are committed after R10 and have not yet been run through the whole flow. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
 
 RTL freeze: the RTL is frozen at commit b544ec8, from which R10 was built. Later RTL changes need a reason from a report, a review or a failing test.
 
