@@ -1,4 +1,5 @@
-"""Routed length of every signal net of a database, for the flow figures.
+"""Routed length of every signal and clock net of a database, for the flow
+figures.
 
 openroad -python -no_init scripts/net_lengths.py DATABASE CSV
 """
@@ -17,6 +18,6 @@ with open(sys.argv[2], "w", newline="") as handle:
     writer.writerow(["net", "length_um"])
     for net in block.getNets():
         wire = net.getWire()
-        if wire is None or net.getSigType() != "SIGNAL":
+        if wire is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
             continue
         writer.writerow([net.getName(), "%.2f" % (wire.getLength() / dbu)])

@@ -1,6 +1,6 @@
 # Kit views, corners and parasitics
 
-proc read_kit {} {
+proc read_kit_lefs {} {
     global kit
     source $kit(liberty_suppressions)
     read_lef $kit(tech_lef)
@@ -9,6 +9,11 @@ proc read_kit {} {
     foreach lef $kit(macro_lefs) {
         read_lef $lef
     }
+}
+
+proc read_kit {} {
+    global kit
+    read_kit_lefs
 
     # The macros have only a typical view, so it serves both corners.
     define_corners slow fast

@@ -160,15 +160,15 @@ proc report_failing_units {name} {
     close $file
 }
 
-# Wire and pin capacitance of every signal net at the slow corner, for the
-# correlation with extraction
+# Wire and pin capacitance of every signal and clock net at the slow corner,
+# for the correlation with extraction
 proc write_net_caps {file_name} {
     set scene [sta::cmd_scene]
     set file [open $file_name w]
     puts $file "net,wire_ff,pin_ff"
     foreach net [get_nets *] {
         set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] ne "SIGNAL"} continue
+        if {[$db_net getSigType] ni {SIGNAL CLOCK}} continue
         set wire [expr {[$net wire_capacitance $scene max] * 1e15}]
         set pins [expr {[$net pin_capacitance $scene max] * 1e15}]
         puts $file [format "%s,%.4f,%.4f" [get_full_name $net] $wire $pins]
@@ -189,17 +189,3 @@ proc write_endpoint_slacks {file_name margin} {
     close $file
 }
 
-# Routed length of every signal net (um)
-proc write_net_lengths {file_name} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set file [open $file_name w]
-    puts $file "net,length_um"
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        puts $file [format "%s,%.2f" [$net getName] [expr {double([$wire getLength]) / $dbu}]]
-    }
-    close $file
-}

@@ -3,18 +3,13 @@
 # runs in a session of its own, because with several corners loaded a fast
 # model takes the slow clock-to-output and would hide hold misses above.
 source $::env(KIT_DIR)/kit.tcl
+source [file dirname [info script]]/../lib/kit.tcl
 set build $::env(BUILD)
 set corner $::env(CORNER)
 set views $build/views
 file mkdir $views
 
-source $kit(liberty_suppressions)
-read_lef $kit(tech_lef)
-read_lef $kit(lef,LVT)
-read_lef $kit(lef,SLVT)
-foreach lef $kit(macro_lefs) {
-    read_lef $lef
-}
+read_kit_lefs
 set libs(slow) [concat $kit(lib,SS,LVT) $kit(lib,SS,SLVT) $kit(macro_libs)]
 set libs(typical) [concat $kit(lib,TT,LVT) $kit(lib,TT,SLVT) $kit(macro_libs)]
 set libs(fast) [concat $kit(lib,FF,LVT) $kit(lib,FF,SLVT) $kit(macro_libs,fast)]
