@@ -6,7 +6,7 @@ R10 is ``make signoff`` in a clean clone of the repository, on the RTL of commit
 Flow
 ----
 
-Synthesis gave 84,604 cells. The floorplan came out at 314.44 x 242.73 um with a core of 63,591 um2 and 52.02% starting utilization. Scan stitching by clock branch gave chains of 1,148 and 1,149 flops.
+Synthesis gave 84,596 cells. The floorplan came out at 314.44 x 242.73 um with a core of 63,591 um2 and 52.02% starting utilization. Scan stitching by clock branch gave chains of 1,148 and 1,149 flops.
 
 With two carry-save levels moved into the lanes' second multiplier stage and the twiddle generators' low carry moved to their final-add cycle (commit b544ec8), detailed placement met timing with ideal clocks:
 

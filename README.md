@@ -20,7 +20,7 @@ Figures are from run R10 (`make signoff` in a clean clone, RTL of commit b544ec8
 | Hold | no negative slack, 8 ps | functional: -0.9 ps at SS on one scan input; shift: 127 endpoints, worst -450 ps | sign-off slack, R10 second pass |
 | Clock insertion and skew | recorded | clk_core 341 to 467 ps at SS, skew 126 ps with the lanes' 50 ps of useful skew; ring_clk skew 44 ps | clock-report, R10 |
 | Port registers | within 5% of the period of the mean arrival | 3 of 406 over, worst 49.1 ps against 45.5 ps | sign-off clocks, R10 |
-| Cells | about 50,000 planned, limit 100,000 | 84,604 after synthesis, 97,351 placed | sign-off size, R10 |
+| Cells | about 50,000 planned, limit 100,000 | 84,596 after synthesis, 97,351 placed | sign-off size, R10 |
 | Starting utilization | 52% of the L | 52.02% | floorplan, R10 |
 | Outline | L, 1.3:1, notch 35% by 40% | 314.44 x 242.73 um, core 63,591 um2 | floorplan, R10 |
 | SLVT share | at most 25% | 5.9% | check-floorplan, R10 |
