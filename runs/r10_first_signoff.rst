@@ -92,7 +92,7 @@ A second pass with --record followed on the same layout with the corrected feed 
 Own checks
 ----------
 
-The make command that ran sign-off was stopped before its own checks, because its check of the final database depends on the whole chain of stages, and route.tcl had changed after R10's global route (in its detailed-route branch only). The checks were run directly on R10's files instead, each as its make target does:
+The make command that ran sign-off was stopped before its own checks, because its check of the final database depends on the whole chain of stages, and route.tcl had changed after R10's global route (in its detailed-route branch only). The checks were run directly on R10's files instead, each as its make target does. An earlier ``make views`` in the same clone had started global routing again for that reason and was stopped within a minute; it overwrote R10's global-route log, but not its database or reports, and the stage's checksum file was put back as it was.
 
 ======================= ======================================================================= ==========
 Check                   Result                                                                  Verdict
