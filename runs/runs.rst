@@ -24,6 +24,8 @@ R10   b544ec8  detailed place    +20         0          -13.0      n/a       n/a
 R10   b544ec8  clock tree        -33         -0.06      +8.9       n/a       n/a   97,256   12,408        macro clock buffers, useful skew for the lanes, 3,722 hold buffers
 R10   b544ec8  global route      -17         -0.02      +1.3       0         n/a   97,351   12,416        5.9% SLVT
 R10   b544ec8  sign-off          +4.5        0          -296       0         0     97,351   12,426        both modes at every corner, extracted; shift hold fails
+R11   b544ec8  clock tree        -9          -0.02      +7.1       n/a       n/a   95,874   12,288        ring clock mux fed from higher in the tree, 2,612 hold buffers
+R11   b544ec8  global route      +10.6       0          +4.3       0         n/a   96,022   12,299        fitted layer capacitance, 4.1% SLVT
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
-Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst, r10_first_signoff.rst.
+Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst, r10_first_signoff.rst, r11_shift_clock.rst.
