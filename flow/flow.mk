@@ -30,13 +30,14 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: kit synth floorplan place cts route eco finish gds views ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: kit synth floorplan place cts shift route eco finish gds views ci-flow check-floorplan check-floorplan-bad FORCE
 
 kit: $(KIT_DIR)/kit.tcl
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+shift: $(BUILD)/4_2_shift.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb
@@ -85,8 +86,15 @@ $(STAMPS)/cts.sum: flow/tpc/cts.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(RUN_OPENROAD) flow/tpc/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
 
+# hold repair in scan shift, in a session with the shift constraints
+$(STAMPS)/shift.sum: flow/tpc/shift.tcl constraints/tpc_shift.sdc $(LIBRARY) $(BUILD)/4_cts.odb FORCE
+	$(checksum)
+$(BUILD)/4_2_shift.odb: $(STAMPS)/shift.sum
+	$(FLOW_ENV:constraints/tpc_func.sdc=constraints/tpc_shift.sdc) taskset -c $(CPUS) $(OPENROAD) -no_init -exit \
+	    flow/tpc/shift.tcl > $(BUILD)/4_2_shift.log 2>&1 || { tail -20 $(BUILD)/4_2_shift.log; exit 1; }
+
 # routing
-$(STAMPS)/grt.sum: flow/tpc/route.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)/4_cts.odb FORCE
+$(STAMPS)/grt.sum: flow/tpc/route.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)/4_2_shift.odb FORCE
 	$(checksum)
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sum
 	ROUTE_STEP=global $(RUN_OPENROAD) flow/tpc/route.tcl > $(BUILD)/5_1_grt.log 2>&1 || { tail -20 $(BUILD)/5_1_grt.log; exit 1; }

@@ -23,6 +23,14 @@ hierarchy -check -top tpc
 # RTL assertions are for simulation only
 chformal -remove
 
+# Arrays become flops here, one word per index as written. Left to the
+# memory passes of synth, they were first narrowed and widened, and their
+# flops were named after the reshaped words (hold_i[0][19] for hold_i[1][0]),
+# so the proof against the RTL paired them wrongly.
+yosys proc
+memory_collect
+memory_map
+
 # Hierarchy is kept so that every module keeps its name and the flow can find
 # the reset synchronizers and the macro wrappers by instance path.
 synth -top tpc -booth -noabc -run :fine
@@ -33,7 +41,7 @@ opt -full
 # Carries go through a Kogge-Stone prefix tree. The stock carry unit is a
 # ripple chain, which extract_fa below would freeze into a row of full adders.
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-opt -fast -purge
+opt -fast
 
 # The carry-save trees are written out as XOR and majority. One FAx1 with
 # its two output inverters takes two thirds of the area of two XNOR2 and a
@@ -41,9 +49,12 @@ opt -fast -purge
 extract_fa -fa
 techmap -map flow/full_adder_map.v
 techmap
-opt -fast -purge
+opt -fast
 
 # flops
+# No purge runs before the flops are named after their output wires. A purge
+# drops opt_clean's preference for the wire that a register drives, so a
+# flop took the alphabetically first alias (digit_i for hold_i bits).
 dfflegalize -cell {$_DFF_P_} 01
 opt_clean
 splitnets

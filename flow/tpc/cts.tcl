@@ -268,6 +268,131 @@ puts [format "cts: ring clock mux fed from %s, %.0f ps off the target of %.0f ps
     [$best getName] [expr {$best_error * 1e12}] [expr {$target * 1e12}]]
 estimate_parasitics -placement
 
+# Port registers near their mean arrival
+# Sign-off holds every register at a clk_core port to within 5% of the period
+# of their mean clock arrival, at each corner. The first and last flop of
+# each chain count as port registers in the functional mode, and they can
+# sit in a lane or twiddle branch: after the tree of run R11 two chain ends
+# in a twiddle generator were 66 ps early and a lane flop 35 ps late. A
+# leaf with a register more than 20 ps late is fed from one level higher in
+# the tree, and a register more than 20 ps early gets a buffer ahead of its
+# clock pin, for up to three rounds. Moving single late flops up instead
+# loaded the upper nets and made their neighbours late in turn.
+proc corner_arrivals {pin clock} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^} [$path tag] -> corner name] && $name eq $clock} {
+            dict set found $corner [$path arrival]
+        }
+    }
+    $paths finish
+    return $found
+}
+
+set core_clock_pins [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    dict set core_clock_pins [get_full_name $pin] 1
+}
+set port_registers {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 1e9] {
+    lappend port_registers [get_full_name [[$path_end pin] instance]]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 1e9] {
+    lappend port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]]
+}
+set port_registers [lsort -unique [lmap name $port_registers {
+    expr {[dict exists $core_clock_pins $name/CLK] ? $name : [continue]}
+}]]
+
+# Buffer of the tree that drives a net, or NULL
+proc tree_buffer_driving {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_window 20e-12
+for {set round 0} {$round <= 3} {incr round} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    set corner_times [dict create]
+    foreach name $port_registers {
+        set times [corner_arrivals [get_pins $name/CLK] clk_core]
+        if {![dict size $times]} continue
+        dict set arrivals $name $times
+        dict for {corner time} $times {
+            dict lappend corner_times $corner $time
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "cts: no clk_core arrival at [llength $port_registers] port registers"
+    }
+    set means [dict map {corner times} $corner_times {
+        expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+    }]
+
+    set late {}
+    set early {}
+    set worst 0.0
+    dict for {name times} $arrivals {
+        set offsets [dict values [dict map {corner time} $times {expr {$time - [dict get $means $corner]}}]]
+        set high [tcl::mathfunc::max {*}$offsets]
+        set low [tcl::mathfunc::min {*}$offsets]
+        set worst [expr {max($worst, $high, -$low)}]
+        if {$high > $port_window && $low > -$port_window} {
+            lappend late $name
+        } elseif {$low < -$port_window && $high < $port_window} {
+            lappend early $name
+        }
+    }
+    puts [format "cts: %d port registers timed, worst %.1f ps from the mean, %d late, %d early" \
+        [dict size $arrivals] [expr {$worst * 1e12}] [llength $late] [llength $early]]
+    if {$round == 3 || ![llength $late] && ![llength $early]} break
+
+    set leaves [dict create]
+    foreach name $late {
+        set leaf [[[sta::sta_to_db_inst [get_cells $name]] findITerm CLK] getNet]
+        dict set leaves [$leaf getName] $leaf
+    }
+    dict for {leaf_name leaf} $leaves {
+        set driver [tree_buffer_driving $leaf]
+        set above NULL
+        if {$driver ne "NULL"} {
+            set above [tree_buffer_driving [[$driver findITerm A] getNet]]
+        }
+        if {$above eq "NULL"} {
+            puts "cts: leaf $leaf_name is late, but has no two tree buffers above it"
+            continue
+        }
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect [[$above findITerm A] getNet]
+    }
+    foreach name $early {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        set pin [$inst findITerm CLK]
+        set buffer [odb::dbInst_create $block $delay_buffer [$inst getName]_clock_delay_$round]
+        set net [odb::dbNet_create $block [$inst getName]_clock_delay_$round]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$pin getNet]
+        [$buffer findITerm Y] connect $net
+        $pin disconnect
+        $pin connect $net
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+}
+
 # repair
 # As after placement, the setup pass keeps to Vt swaps, sizing and pin
 # swaps to stay short, and runs without -max_iterations.

@@ -11,9 +11,15 @@ set margin(place,hold) 0
 set margin(cts,setup) 30
 set margin(cts,hold) 10
 
-# Global route keeps 10 ps for the difference to extraction.
+# Scan shift gets its own hold repair after the tree (flow/tpc/shift.tcl)
+# and no later stage times that mode, so its margin also covers routing.
+set margin(shift,hold) 20
+
+# Global route keeps 10 ps for the difference to extraction. Hold lost 9 ps
+# from global route to extraction at the slow corner in run R11 (5 ps at
+# global route, -4.1 ps extracted).
 set margin(route,setup) 10
-set margin(route,hold) 5
+set margin(route,hold) 15
 
 # Setup repair works on this share of the failing endpoints (percent). A
 # full pass took 17 minutes on 92,000 cells that missed by 70 ps (run R08).

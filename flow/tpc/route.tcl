@@ -6,7 +6,7 @@ set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
 
 if {$step eq "global"} {
-    load_stage 4_cts
+    load_stage 4_2_shift
     set_propagated_clock [all_clocks]
     set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
