@@ -31,6 +31,12 @@ yosys proc
 memory_collect
 memory_map
 
+# Flops power up at 0 for the optimizer. Left at x, a flop that only ever
+# loads a 1 (cfg_inc_top[0] of the address generator) was replaced by that
+# constant, and the proof against the RTL, which starts such a flop at 0,
+# found no partner for it or for the counters that read it.
+zinit -all
+
 # Hierarchy is kept so that every module keeps its name and the flow can find
 # the reset synchronizers and the macro wrappers by instance path.
 synth -top tpc -booth -noabc -run :fine
@@ -68,6 +74,7 @@ foreach lib $libs {
     lappend liberty -liberty $lib
 }
 dfflibmap {*}$liberty {*}$dont_use
+setattr -unset init
 opt -purge
 
 # logic, mapped for delay
