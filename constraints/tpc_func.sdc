@@ -107,3 +107,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_pins $captures(clk_cor
 # clk_core to ring_clk
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_core] -to [get_pins $captures(ring_clk)]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins $captures(ring_clk)]
+
+# scan inputs into the ring domain
+# A chain that starts in the ring domain takes its scan input from a port
+# whose input delay counts from the core registers' mean clock arrival, so
+# the bound above leaves about 60 ps for that path, less than the hold
+# buffers that shift needs there (run R12, -67 ps at global route). The scan
+# enable holds every flop on its data input in this mode and shift times the
+# path, so it is bounded by one ring_clk period instead.
+set ring_scan_inputs [lsearch -all -inline $captures(ring_clk) */SI]
+set_max_delay -ignore_clock_latency 10000 -from $scan_inputs -to [get_pins $ring_scan_inputs]
