@@ -114,6 +114,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins $captures(ring_cl
 # the bound above leaves about 60 ps for that path, less than the hold
 # buffers that shift needs there (run R12, -67 ps at global route). The scan
 # enable holds every flop on its data input in this mode and shift times the
-# path, so it is bounded by one ring_clk period instead.
+# path, so it is bounded by one ring_clk period instead. The synthesized
+# netlist has no scan flops yet.
 set ring_scan_inputs [lsearch -all -inline $captures(ring_clk) */SI]
-set_max_delay -ignore_clock_latency 10000 -from $scan_inputs -to [get_pins $ring_scan_inputs]
+if {[llength $ring_scan_inputs]} {
+    set_max_delay -ignore_clock_latency 10000 -from $scan_inputs -to [get_pins $ring_scan_inputs]
+}
