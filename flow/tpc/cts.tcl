@@ -380,7 +380,7 @@ for {set round 0} {$round <= 3} {incr round} {
         set inst [sta::sta_to_db_inst [get_cells $name]]
         set pin [$inst findITerm CLK]
         set buffer [odb::dbInst_create $block $delay_buffer [$inst getName]_clock_delay_$round]
-        set net [odb::dbNet_create $block [$inst getName]_clock_delay_$round]
+        set net [odb::dbNet_create $block [$inst getName]_delayed_clock_$round]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [$pin getNet]
         [$buffer findITerm Y] connect $net
