@@ -22,7 +22,12 @@ if {$step eq "global"} {
     # repair against the route's own estimates
     allow_slvt
     global_route -start_incremental
-    repair_design
+
+    # Long nets read 5 to 10% more capacitance in extraction than here, and
+    # in run R12 a placement buffer's net of 68 loads in the output stage
+    # ended at 354 ps of slew against the Liberty limit of 320 ps. Slew is
+    # repaired to 80% of the limit.
+    repair_design -slew_margin 20
     repair_timing -setup -setup_margin $margin(route,setup) -sequence unbuffer,vt_swap,sizeup,swap \
         -skip_last_gasp -max_passes 2 -repair_tns $repair_tns
     repair_timing -hold -hold_margin $margin(route,hold) -max_buffer_percent 5
