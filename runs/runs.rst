@@ -26,6 +26,11 @@ R10   b544ec8  global route      -17         -0.02      +1.3       0         n/a
 R10   b544ec8  sign-off          +4.5        0          -296       0         0     97,351   12,426        both modes at every corner, extracted; shift hold fails
 R11   b544ec8  clock tree        -9          -0.02      +7.1       n/a       n/a   95,874   12,288        ring clock mux fed from higher in the tree, 2,612 hold buffers
 R11   b544ec8  global route      +10.6       0          +4.3       0         n/a   96,022   12,299        fitted layer capacitance, 4.1% SLVT
+R12   b544ec8  detailed place    +15         0          -12.9      n/a       n/a   91,172   11,773        arrays mapped before the memory passes, flops named without purge
+R12   b544ec8  clock tree        -22         -0.08      +8.0       n/a       n/a   96,478   12,345        port registers within 20 ps of their mean, 3,095 hold buffers
+R12   b544ec8  shift hold        n/a         n/a        +20.0      n/a       n/a   96,891   12,375        hold repair in scan shift, 413 buffers (hold in shift)
+R12   b544ec8  global route      -67         -0.07      +14.9      0         n/a   99,160   12,540        scan_in[0] into the ring domain over its crossing bound
+R12   b544ec8  sign-off          -51         -0.05      -8.7       0         0     99,160   12,551        netlist unreadable (name clash), 31 slew misses; shift hold at FF
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
-Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst, r10_first_signoff.rst, r11_shift_clock.rst.
+Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst, r10_first_signoff.rst, r11_shift_clock.rst, r12_shift_repair.rst.

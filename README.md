@@ -52,7 +52,7 @@ RTL freeze: the RTL is frozen at commit b544ec8, from which R10 was built. Later
 
 ## Building and checking
 
-`make ci` is the test command and runs what every landing runs: the model check, the bench, coverage and the mutants through sign-off, the flow through global placement with its checks, early sign-off on the placed database and the floorplan check (about 20 minutes on 8 cores). `make signoff` builds the level from the RTL to the GDS (synthesis, floorplan, power grid, placement with scan, clock tree, global and detailed routing, the timing ECO and the final stage), runs `signoff run signoff/tpc.toml` in both modes and every corner, and then the project's own checks of the final layout: `scan-shift`, `reset-sim` (a four-state Icarus simulation in which no handshake output is unknown after reset), `check-floorplan` (outline, utilization, macros, keep-outs, pin sides, routing layers, chains and the SLVT share), `clock-report` (insertion delay and skew overall and at the port registers, per corner) and `flow-figures` (the two flow figures with their correlation tables). It takes about three hours on 8 cores. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF of each corner, netlist and SDC), and `make picture` draws the layout. Stages are rebuilt when the checksum of their inputs changes. `THREADS` and `CPUS` pin a run to a fixed thread count, and a run repeats exactly at the same count.
+`make ci` is the test command and runs what every landing runs: the model check, the bench, coverage and the mutants through sign-off, the flow through global placement with its checks, early sign-off on the placed database and the floorplan check (about 20 minutes on 8 cores). `make signoff` builds the level from the RTL to the GDS (synthesis, floorplan, power grid, placement with scan, clock tree, hold repair in scan shift, global and detailed routing, the timing ECO and the final stage), runs `signoff run signoff/tpc.toml` in both modes and every corner, and then the project's own checks of the final layout: `scan-shift`, `reset-sim` (a four-state Icarus simulation in which no handshake output is unknown after reset), `check-floorplan` (outline, utilization, macros, keep-outs, pin sides, routing layers, chains and the SLVT share), `clock-report` (insertion delay and skew overall and at the port registers, per corner) and `flow-figures` (the two flow figures with their correlation tables). It takes about three hours on 8 cores. `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF of each corner, netlist and SDC), and `make picture` draws the layout. Stages are rebuilt when the checksum of their inputs changes. `THREADS` and `CPUS` pin a run to a fixed thread count, and a run repeats exactly at the same count.
 
 The project's own checks are each seen to fail on a bad input: `make check-floorplan-bad` (a bank turned the wrong way), `make scan-shift-bad` (a broken chain) and `make reset-sim-bad` (the resets never asserted).
 
