@@ -23,15 +23,59 @@ foreach corner {slow fast} {
 }
 report_stage 5_eco_before
 
-# The ECO sees the parasitics that sign-off extracts, so it repairs to only
-# 5 ps past zero.
+# The ECO sees the parasitics that sign-off extracts, but sign-off placed
+# the ports' input delays on another reference register and read three
+# output-stage paths 8 ps worse (run R13), so setup is repaired to 15 ps.
 # The router's database callbacks crash on a swap (signal 11 in
 # GlobalRouter::addDirtyNet) unless an incremental route has been opened.
 # It is never closed, since this session writes no routing.
 allow_slvt
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -max_passes 5 \
+repair_timing -setup -setup_margin 15 -sequence vt_swap -skip_last_gasp -max_passes 5 \
     -repair_tns 100
+
+# hold by the capture clock
+# Hold buffers would need another detailed route. A register that misses
+# hold at the fast corner takes its clock earlier instead: the tree buffer
+# of its leaf becomes SLVT. In run R13 five paths from the mapper into the
+# store missed by up to 1.1 ps. A swap that costs setup below 10 ps, or
+# hold elsewhere, is taken back.
+set hold_target 3e-12
+set leaf_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set leaves [dict create]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+        -group_path_count 200 -endpoint_path_count 1] {
+        set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF*_ASAP7_75t_L [[[$iterm getInst] getMaster] getName]]} {
+                dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    if {![dict size $leaves]} break
+    set swapped 0
+    dict for {name buffer} $leaves {
+        set setup_before [worst_slack -corner slow -max]
+        set hold_before [worst_slack -corner fast -min]
+        set old [$buffer getMaster]
+        $buffer swapMaster [[ord::get_db] findMaster [regsub {_L$} [$old getName] _SL]]
+        set setup_after [worst_slack -corner slow -max]
+        set hold_after [worst_slack -corner fast -min]
+        if {$setup_after < min($setup_before, 10e-12) || $hold_after < $hold_before} {
+            $buffer swapMaster $old
+            puts [format "eco: %s kept, setup %.1f ps, hold %.1f ps with SLVT" $name \
+                [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}]]
+        } else {
+            incr swapped
+        }
+    }
+    incr leaf_swaps $swapped
+    if {!$swapped} break
+}
+puts "eco: $leaf_swaps clock leaf buffers swapped to SLVT for hold"
 report_stage 5_eco
 report_worst_paths 5_eco 20
 report_failing_units 5_eco
