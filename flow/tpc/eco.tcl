@@ -23,15 +23,16 @@ foreach corner {slow fast} {
 }
 report_stage 5_eco_before
 
-# The ECO sees the parasitics that sign-off extracts, but sign-off placed
-# the ports' input delays on another reference register and read three
-# output-stage paths 8 ps worse (run R13), so setup is repaired to 15 ps.
+# The ECO sees the parasitics that sign-off extracts, but with both corners
+# loaded the ports' input delays count from another reference register, and
+# sign-off read three paths from smp_ready 18 ps worse than this session
+# (run R13, -2.3 ps against +16 ps). Setup is repaired to 25 ps.
 # The router's database callbacks crash on a swap (signal 11 in
 # GlobalRouter::addDirtyNet) unless an incremental route has been opened.
 # It is never closed, since this session writes no routing.
 allow_slvt
 global_route -start_incremental
-repair_timing -setup -setup_margin 15 -sequence vt_swap -skip_last_gasp -max_passes 5 \
+repair_timing -setup -setup_margin 25 -sequence vt_swap -skip_last_gasp -max_passes 5 \
     -repair_tns 100
 
 # hold by the capture clock
