@@ -31,6 +31,12 @@ R12   b544ec8  clock tree        -22         -0.08      +8.0       n/a       n/a
 R12   b544ec8  shift hold        n/a         n/a        +20.0      n/a       n/a   96,891   12,375        hold repair in scan shift, 413 buffers (hold in shift)
 R12   b544ec8  global route      -67         -0.07      +14.9      0         n/a   99,160   12,540        scan_in[0] into the ring domain over its crossing bound
 R12   b544ec8  sign-off          -51         -0.05      -8.7       0         0     99,160   12,551        netlist unreadable (name clash), 31 slew misses; shift hold at FF
+R13   b544ec8  detailed place    +24         0          -13.2      n/a       n/a   91,244   11,769        flops start at 0 for synthesis, 84,702 cells
+R13   b544ec8  clock tree        +4          0          +7.8       n/a       n/a   97,131   12,386        port registers 26 ps off their mean, 3,682 hold buffers
+R13   b544ec8  shift hold        n/a         n/a        +19.9      n/a       n/a   97,694   12,427        563 buffers (hold in shift)
+R13   b544ec8  global route      +10.2       0          +14.4      0         n/a   100,029  12,597        slew to 80% of its limit, 1,885 hold buffers
+R13   b544ec8  sign-off          -2.4        -0.004     -1.1       0         0     100,032  12,608        first pass: slack alone fails (3 setup, 5 hold endpoints)
+R13   b544ec8  sign-off          +7.0        0          +2.7       0         0     100,032  12,608        ECO to 25 ps with SLVT leaf buffers for hold: SIGNOFF PASS
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
-Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst, r10_first_signoff.rst, r11_shift_clock.rst, r12_shift_repair.rst.
+Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst, r10_first_signoff.rst, r11_shift_clock.rst, r12_shift_repair.rst, r13_signoff.rst.

@@ -4,36 +4,38 @@ The tpc block turns one carrier's rate-matched PUSCH bits into DFT-spread, preco
 
 ![Routed tpc, cells coloured by unit](doc/images/tpc_layout.png)
 
-The picture shows the routed L-shaped block of run R10: the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
+The picture shows the routed L-shaped block of run R13: the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
 
 ## Targets and results
 
-Figures are from run R10 (`make signoff` in a clean clone, RTL of commit b544ec8, flow as recorded in runs/) unless the row says otherwise.
+Figures are from run R13 (`make signoff` in a clean clone, RTL of commit b544ec8, flow of commit 653a876 for its last ECO and sign-off pass, as recorded in runs/r13_signoff.rst) unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| 3,240-point symbol interval | at most 12,000 cycles | 11,405 cycles | sign-off bench, R10 |
-| Bench on RTL and netlists | all runs pass | 12 of 12 on RTL; gate simulation 24 of 24 | sign-off bench and gatesim, R10 |
-| Coverage | 90% of lines and branches | 99.5% and 98.7% | sign-off coverage, R10 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, R10 |
-| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met in both modes at every corner, worst +4.5 ps | sign-off slack, R10 |
-| Hold | no negative slack, 8 ps | functional: -0.9 ps at SS on one scan input; shift: 127 endpoints, worst -450 ps | sign-off slack, R10 second pass |
-| Clock insertion and skew | recorded | clk_core 341 to 467 ps at SS, skew 126 ps with the lanes' 50 ps of useful skew; ring_clk skew 44 ps | clock-report, R10 |
-| Port registers | within 5% of the period of the mean arrival | 3 of 406 over, worst 49.1 ps against 45.5 ps | sign-off clocks, R10 |
-| Cells | about 50,000 planned, limit 100,000 | 84,596 after synthesis, 97,351 placed | sign-off size, R10 |
-| Starting utilization | 52% of the L | 52.02% | floorplan, R10 |
-| Outline | L, 1.3:1, notch 35% by 40% | 314.44 x 242.73 um, core 63,591 um2 | floorplan, R10 |
-| SLVT share | at most 25% | 5.9% | check-floorplan, R10 |
-| Scan | eight chains within one flop | 8 chains of 1,148 or 1,149 | scan report, R10 |
-| Signals on M1 to M7 | no signal above M7 | none above M7, no router violation | sign-off routing, R10 |
-| DRC, LVS | no marker beyond a stock block's | pass (DRC on 160 of 800 windows) | sign-off drc and lvs, R10 |
-| Static IR drop | at most 3% per rail | VDD 2.13% (14.9 mV), VSS 1.86% (13 mV) | sign-off ir, R10 second pass |
-| Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | 59.6% | flow-figures, R10 |
-| Global-route margin | no endpoint that meets it fails sign-off | 0 endpoints | flow-figures, R10 |
+| 3,240-point symbol interval | at most 12,000 cycles | 11,405 cycles | sign-off bench, R13 |
+| Bench on RTL and netlists | all runs pass | 12 of 12 on RTL; gate simulation 24 of 24 | sign-off bench and gatesim, R13 |
+| Coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | sign-off coverage, R13 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, R13 |
+| Netlist against the RTL | every register paired and equal | 9,832 of 10,156 proved, the rest equal over random runs | sign-off rtl, R13 |
+| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met in both modes at every corner, worst +7.0 ps (func, SS) | sign-off slack, R13 |
+| Hold | no negative slack, 8 ps | met in both modes at every corner, worst +2.7 ps (FF) | sign-off slack, R13 |
+| Clock insertion and skew | recorded | clk_core 332 to 484 ps at SS, skew 152 ps with the lanes' 50 ps of useful skew; ring_clk skew 20 ps | clock-report, R13 first pass |
+| Port registers | within 5% of the period of the mean arrival | all 406, worst 44.9 ps against 45.45 ps | sign-off clocks, R13 |
+| Cells | about 50,000 planned, limit 100,000 | 84,702 after synthesis (84,534 without buffers and ties), 100,032 placed | sign-off size, R13 |
+| Starting utilization | 52% of the L | 52.00% | floorplan, R13 |
+| Outline | L, 1.3:1, notch 35% by 40% | 314.44 x 243.00 um, core 63,646 um2 | floorplan, R13 |
+| SLVT share | at most 25% | 3.6% (3,572 of 100,032 cells) | check-floorplan, R13 |
+| Scan | eight chains within one flop | 8 chains of 1,147 or 1,148 | check-floorplan, R13 |
+| Signals on M1 to M7 | no signal above M7 | none above M7, no router violation | sign-off routing, R13 |
+| DRC, LVS | no marker beyond a stock block's | pass | sign-off drc and lvs, R13 |
+| Static IR drop | at most 3% per rail | VDD 2.14% (15.0 mV), VSS 1.86% (13.1 mV) | sign-off ir, R13 |
+| Power | recorded | 92.6 mW at TT on the sustained workload | sign-off power, R13 |
+| Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | 72.8% | flow-figures, R13 first pass |
+| Global-route margin | no endpoint that meets it fails sign-off | 3 endpoints in the first pass, 0 after the ECO | flow-figures, R13 |
 
-The block is not signed off. R10's sign-off ran twice on the same layout: the first pass stopped the drop analysis on misplaced feed points, and the second, with the points corrected and the run's figures recorded, gave the drop figure. The misses stand in signoff/pending with their figures and causes: hold in scan shift (the ring domain is clocked about 300 ps late behind its clock mux), one functional hold miss of 0.9 ps, three port registers just outside the skew window, the register pairing of the proof against the RTL, the feed points' built copy, and the global-route capacitance figure. The fix for the shift clock and the fitted layer capacitance are committed after R10 and have not yet been run through the whole flow. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
+The sign-off command passes: the last sign-off pass of R13 gave SIGNOFF PASS in both modes at every corner, with every check passed and no sign-off row on the pending list. Its first pass had missed only slack (three setup paths from smp_ready by 2.4 ps and five mapper-to-store hold paths by 1.1 ps), which the scripted ECO on the routed database closed with threshold swaps alone. The block is still not signed off, because one flow figure of the project's own is not met: 72.8% of the nets over 10 um have their global-route capacitance within 10% of extraction, against 90%. Three different fits of the layer RC have missed it, so it stands in signoff/pending with its best figure and cause, and hand-off goes on from R13's routed database. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
 
-RTL freeze: the RTL is frozen at commit b544ec8, from which R10 was built. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit b544ec8, from which R10 to R13 were built. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
