@@ -18,6 +18,7 @@ endif
 RTL_INCLUDES ?=
 
 FLOW_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) FLOW_SDC=constraints/tpc_func.sdc
+SHIFT_ENV = $(FLOW_ENV:constraints/tpc_func.sdc=constraints/tpc_shift.sdc)
 RUN_OPENROAD = $(FLOW_ENV) taskset -c $(CPUS) $(OPENROAD) -no_init -exit
 STAMPS = $(BUILD)/stamps
 LIBRARY = flow/tpc/setup.tcl flow/tpc/margins.tcl flow/tpc/scan.tcl $(wildcard flow/lib/*.tcl) $(KIT_DIR)/kit.tcl
@@ -90,7 +91,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 $(STAMPS)/shift.sum: flow/tpc/shift.tcl constraints/tpc_shift.sdc $(LIBRARY) $(BUILD)/4_cts.odb FORCE
 	$(checksum)
 $(BUILD)/4_2_shift.odb: $(STAMPS)/shift.sum
-	$(FLOW_ENV:constraints/tpc_func.sdc=constraints/tpc_shift.sdc) taskset -c $(CPUS) $(OPENROAD) -no_init -exit \
+	$(SHIFT_ENV) taskset -c $(CPUS) $(OPENROAD) -no_init -exit \
 	    flow/tpc/shift.tcl > $(BUILD)/4_2_shift.log 2>&1 || { tail -20 $(BUILD)/4_2_shift.log; exit 1; }
 
 # routing
@@ -105,10 +106,19 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sum
 	ROUTE_STEP=detail $(RUN_OPENROAD) flow/tpc/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
 
 # timing ECO on the routed database
-$(STAMPS)/eco.sum: flow/tpc/eco.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)/5_route.odb FORCE
+# Each step is a session of its own: the extraction disturbs the routing in
+# memory, and a session reads one mode's constraints.
+ECO_STEPS = extract:5_route shift_check:5_route edit:5_route route:5_3_eco_edit extract:5_4_eco_route shift_check:5_4_eco_route
+$(STAMPS)/eco.sum: flow/tpc/eco.tcl constraints/tpc_func.sdc constraints/tpc_shift.sdc $(LIBRARY) $(BUILD)/5_route.odb FORCE
 	$(checksum)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
-	$(RUN_OPENROAD) flow/tpc/eco.tcl > $(BUILD)/5_eco.log 2>&1 || { tail -20 $(BUILD)/5_eco.log; exit 1; }
+	for entry in $(ECO_STEPS); do \
+	    step=$${entry%%:*}; stage=$${entry##*:}; log=$(BUILD)/5_eco_$${step}_$$stage.log; \
+	    if [ $$step = shift_check ]; then env="$(SHIFT_ENV)"; else env="$(FLOW_ENV)"; fi; \
+	    env $$env ECO_STEP=$$step ECO_STAGE=$$stage taskset -c $(CPUS) $(OPENROAD) -no_init -exit flow/tpc/eco.tcl \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	mv $(BUILD)/5_4_eco_route.odb $(BUILD)/5_eco.odb
 
 # final database and stream
 $(STAMPS)/finish.sum: flow/tpc/finish.tcl $(LIBRARY) $(BUILD)/5_eco.odb FORCE

@@ -1,103 +1,270 @@
-# tpc timing ECO on the routed database: threshold-voltage swaps on the
-# paths that still fail with extracted parasitics. A swap keeps the cell's
-# footprint and pins, so no wire changes and the routing stays clean.
+# tpc timing ECO on the routed database (ECO_STEP, one session each)
+#   extract      parasitics of ECO_STAGE from the kit's extraction rules, and
+#                the functional timing with them
+#   shift_check  hold in scan shift with those parasitics (FLOW_SDC is the
+#                shift constraints)
+#   edit         threshold swaps for setup, hold buffers for both modes
+#   route        detailed route of the edited nets, fill
 source [file dirname [info script]]/setup.tcl
 
+set step $::env(ECO_STEP)
 set ::clock_tree_built 1
-load_stage 5_route
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+set report_names {5_route 5_eco_before 5_4_eco_route 5_eco}
+
+proc read_extraction {stage} {
+    global build
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/$stage.spef
+    }
+    read_constraints
 }
 
-# parasitics from the kit's extraction rules, as sign-off extracts them
-# The extraction reaches the timer only through a SPEF, read for each
-# corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-write_spef $build/5_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_eco.spef
+# Endpoints under the hold margin at the fast corner: pin and slack in ps
+proc hold_endpoints {margin} {
+    set rows {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max [expr {$margin * 1e-12}] \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        lappend rows [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+    }
+    return $rows
 }
-read_constraints
-report_stage 5_eco_before
-report_port_paths 5_eco_before
 
-# The router's database callbacks crash on a swap (signal 11 in
-# GlobalRouter::addDirtyNet) unless an incremental route has been opened.
-# It is never closed, since this session writes no routing.
-allow_slvt
-global_route -start_incremental
-repair_timing -setup -setup_margin $margin(eco,setup) -sequence vt_swap -skip_last_gasp -max_passes 5 \
-    -repair_tns 100
+proc pin_slack {pin type} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay $type -corner [expr {$type eq "min" ? "fast" : "slow"}] \
+        -endpoint_path_count 1 -group_path_count 1 -slack_max 1e9] {
+        set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+    }
+    return $worst
+}
 
-# hold by the capture clock
-# Hold buffers would need another detailed route. A register that misses
-# hold at the fast corner takes its clock earlier instead: the tree buffer
-# of its leaf becomes SLVT. In run R13 five paths from the mapper into the
-# store missed by up to 1.1 ps. A swap that costs setup below 10 ps, or
-# hold elsewhere, is taken back.
-set hold_target [expr {$margin(eco,hold) * 1e-12}]
-set leaf_swaps 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set leaves [dict create]
-    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
-        -group_path_count 200 -endpoint_path_count 1] {
-        set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-        foreach iterm [[$clock_pin getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match BUF*_ASAP7_75t_L [[[$iterm getInst] getMaster] getName]]} {
-                dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+if {$step eq "extract"} {
+    # The extraction changes the routing in memory (the router's patches are
+    # dropped), so this session writes only the SPEF and the reports.
+    set stage $::env(ECO_STAGE)
+    set report_name [dict get $report_names $stage]
+    load_stage $stage
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+    write_spef $build/$stage.spef
+    read_extraction $stage
+    report_stage $report_name
+    report_port_paths $report_name
+    if {$report_name eq "5_eco"} {
+        report_worst_paths $report_name 20
+        report_failing_units $report_name
+    }
+    set out [open $build/reports/$report_name.func_hold.tsv w]
+    foreach {pin slack} [hold_endpoints $margin(eco,hold)] {
+        puts $out [format "%s\t%.2f" $pin $slack]
+    }
+    close $out
+
+} elseif {$step eq "shift_check"} {
+    set stage $::env(ECO_STAGE)
+    set report_name [dict get $report_names $stage]
+    load_stage $stage
+    set_propagated_clock [all_clocks]
+    read_extraction $stage
+    report_stage $report_name.shift
+    set rows [hold_endpoints $margin(eco,hold)]
+    set out [open $build/reports/$report_name.shift_hold.tsv w]
+    foreach {pin slack} $rows {
+        puts $out [format "%s\t%.2f" $pin $slack]
+    }
+    close $out
+    puts "eco: [expr {[llength $rows] / 2}] shift endpoints under $margin(eco,hold) ps of hold at the fast corner"
+
+} elseif {$step eq "edit"} {
+    load_stage 5_route
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+    read_extraction 5_route
+    set block [ord::get_db_block]
+
+    # Shift endpoints to mend, with their functional hold slack before the
+    # edits, so that buffers added for the functional mode count for them
+    set shift_pins {}
+    set in [open $build/reports/5_eco_before.shift_hold.tsv]
+    foreach line [split [string trim [read $in]] \n] {
+        if {$line eq ""} continue
+        lassign [split $line \t] pin slack
+        dict set shift_pins $pin [list $slack [pin_slack $pin min]]
+    }
+    close $in
+
+    # Existing cells stay where they are. Only the new buffers are legalized.
+    set placement_status [dict create]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set placement_status $inst [$inst getPlacementStatus]
+        dict set masters $inst [[$inst getMaster] getName]
+    }
+    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    # The router's database callbacks crash on a swap (signal 11 in
+    # GlobalRouter::addDirtyNet) unless an incremental route is open.
+    global_route -start_incremental
+    allow_slvt
+    repair_timing -setup -setup_margin $margin(eco,setup) -sequence vt_swap -skip_last_gasp -max_passes 5 \
+        -repair_tns 100
+
+    # hold by the capture clock
+    # A register that misses hold at the fast corner first takes its clock
+    # earlier: the tree buffer of its leaf becomes SLVT. A swap that costs
+    # setup below the margin, or hold elsewhere, is taken back.
+    set hold_target [expr {$margin(eco,hold) * 1e-12}]
+    set leaf_swaps 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set leaves [dict create]
+        foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+            -group_path_count 200 -endpoint_path_count 1] {
+            set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+            foreach iterm [[$clock_pin getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match BUF*_ASAP7_75t_L [[[$iterm getInst] getMaster] getName]]} {
+                    dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+                }
+            }
+        }
+        if {![dict size $leaves]} break
+        set swapped 0
+        dict for {name buffer} $leaves {
+            set setup_before [worst_slack -corner slow -max]
+            set hold_before [worst_slack -corner fast -min]
+            set old [$buffer getMaster]
+            $buffer swapMaster [[ord::get_db] findMaster [regsub {_L$} [$old getName] _SL]]
+            set setup_after [worst_slack -corner slow -max]
+            set hold_after [worst_slack -corner fast -min]
+            if {$setup_after < min($setup_before, $margin(eco,setup) * 1e-12) || $hold_after < $hold_before} {
+                $buffer swapMaster $old
+                puts [format "eco: %s kept, setup %.1f ps, hold %.1f ps with SLVT" $name \
+                    [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}]]
+            } else {
+                incr swapped
+            }
+        }
+        incr leaf_swaps $swapped
+        if {!$swapped} break
+    }
+    puts "eco: $leaf_swaps clock leaf buffers swapped to SLVT for hold"
+
+    # hold buffers in the functional mode
+    # A same-leaf scan hop cannot be mended by its clock, so what is left
+    # gets buffers, placed next to the capturing pin.
+    apply_dont_use
+    repair_timing -hold -hold_margin $margin(eco,hold) -setup_margin $margin(eco,setup) -max_buffer_percent 1
+
+    # hold buffers in scan shift
+    # No functional session sees these paths (the ring inputs in shift, for
+    # example), so each pin gets a chain of two-input-drive buffers for what
+    # its shift slack lacks after the functional buffers. A BUFx2 adds 9 to
+    # 13 ps at the fast corner on these short nets, counted here as 8.
+    set shift_buffers 0
+    dict for {pin slacks} $shift_pins {
+        lassign $slacks shift_slack func_before
+        set gained [expr {[pin_slack $pin min] - $func_before}]
+        set lacking [expr {$margin(eco,hold) - $shift_slack - $gained}]
+        if {$lacking <= 0} continue
+        set count [expr {int(ceil($lacking / 8.0))}]
+        set setup_before [pin_slack $pin max]
+        set load [sta::sta_to_db_inst [[get_pins $pin] instance]]
+        set location [$load getLocation]
+        set dbu [$block getDbUnitsPerMicron]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L \
+                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                -buffer_name eco_shift_hold -net_name eco_shift_hold
+        }
+        incr shift_buffers $count
+        puts [format "eco: %s shift hold %.1f ps, %d buffers, functional setup %.1f ps to %.1f ps" $pin \
+            [expr {$shift_slack + $gained}] $count $setup_before [pin_slack $pin max]]
+    }
+    puts "eco: $shift_buffers buffers for hold in scan shift"
+
+    # legalize the new cells
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $placement_status $inst]} {
+            $inst setPlacementStatus [dict get $placement_status $inst]
+        }
+    }
+    check_placement -verbose
+
+    # Every net with a new cell on it loses its wires, and the incremental
+    # global route gives it guides for the detailed router.
+    set new_cells 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters $inst]} {
+            set old [dict get $masters $inst]
+            set master [$inst getMaster]
+            if {$old ne [$master getName] && [regsub {_ASAP7_75t_\w+$} $old {}] ne [regsub {_ASAP7_75t_\w+$} [$master getName] {}]} {
+                error "eco: [$inst getName] went from $old to [$master getName], which is no threshold swap"
+            }
+            continue
+        }
+        incr new_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
             }
         }
     }
-    if {![dict size $leaves]} break
-    set swapped 0
-    dict for {name buffer} $leaves {
-        set setup_before [worst_slack -corner slow -max]
-        set hold_before [worst_slack -corner fast -min]
-        set old [$buffer getMaster]
-        $buffer swapMaster [[ord::get_db] findMaster [regsub {_L$} [$old getName] _SL]]
-        set setup_after [worst_slack -corner slow -max]
-        set hold_after [worst_slack -corner fast -min]
-        if {$setup_after < min($setup_before, $margin(eco,setup) * 1e-12) || $hold_after < $hold_before} {
-            $buffer swapMaster $old
-            puts [format "eco: %s kept, setup %.1f ps, hold %.1f ps with SLVT" $name \
-                [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}]]
-        } else {
-            incr swapped
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
-    incr leaf_swaps $swapped
-    if {!$swapped} break
-}
-puts "eco: $leaf_swaps clock leaf buffers swapped to SLVT for hold"
-report_stage 5_eco
-report_port_paths 5_eco
-report_worst_paths 5_eco 20
-report_failing_units 5_eco
+    global_route -end_incremental
+    global_connect
+    puts "eco: $new_cells new cells, [dict size $touched] nets to route again"
+    report_stage 5_3_eco_edit
+    save_stage 5_3_eco_edit
 
-# Extraction drops the router's patches, so the swaps are made again on a
-# fresh copy of the routed database, which is then saved.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/5_route.odb
-set routed_block [[$routed getChip] getBlock]
-set swaps 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [$inst getMaster]
-    if {[dict get $masters $name] eq [$master getName]} continue
-    set copy [$routed_block findInst $name]
-    set old [$copy getMaster]
-    if {[$old getWidth] != [$master getWidth] || [regsub {_ASAP7_75t_\w+$} [$old getName] {}] ne [regsub {_ASAP7_75t_\w+$} [$master getName] {}]} {
-        error "eco: $name went from [$old getName] to [$master getName], which is no threshold swap"
+} elseif {$step eq "route"} {
+    load_stage 5_3_eco_edit
+    set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+    set block [ord::get_db_block]
+
+    # A pin next to a new cell can lose its access point (DRT-1231) on a net
+    # that was not edited. That net loses its wires too, and the route runs
+    # again.
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $build/reports/5_4_eco_route.drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {$attempt >= 3 || ![llength $pins]} {
+            error "eco: detailed route failed: $message"
+        }
+        foreach {line pin_name} $pins {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "eco: wires of [$net getName] removed for $pin_name"
+            }
+        }
     }
-    $copy swapMaster [$routed findMaster [$master getName]]
-    incr swaps
+
+    set fillers {}
+    foreach flavour {L SL} {
+        lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+    }
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
+    save_stage 5_4_eco_route
 }
-puts "eco: $swaps threshold swaps"
-odb::write_db $routed $build/5_eco.odb.tmp
-file rename -force $build/5_eco.odb.tmp $build/5_eco.odb
