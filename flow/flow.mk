@@ -18,7 +18,7 @@ endif
 RTL_INCLUDES ?=
 
 FLOW_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) FLOW_SDC=constraints/tpc_func.sdc
-SHIFT_ENV = $(FLOW_ENV:constraints/tpc_func.sdc=constraints/tpc_shift.sdc)
+SHIFT_ENV = $(FLOW_ENV:constraints/tpc_func.sdc=constraints/tpc_shift.sdc) FLOW_CORNERS=fast
 RUN_OPENROAD = $(FLOW_ENV) taskset -c $(CPUS) $(OPENROAD) -no_init -exit
 STAMPS = $(BUILD)/stamps
 LIBRARY = flow/tpc/setup.tcl flow/tpc/margins.tcl flow/tpc/scan.tcl $(wildcard flow/lib/*.tcl) $(KIT_DIR)/kit.tcl
@@ -87,7 +87,8 @@ $(STAMPS)/cts.sum: flow/tpc/cts.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(RUN_OPENROAD) flow/tpc/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
 
-# hold repair in scan shift, in a session with the shift constraints
+# hold repair in scan shift, in a session with the shift constraints and the
+# fast corner alone
 $(STAMPS)/shift.sum: flow/tpc/shift.tcl constraints/tpc_shift.sdc $(LIBRARY) $(BUILD)/4_cts.odb FORCE
 	$(checksum)
 $(BUILD)/4_2_shift.odb: $(STAMPS)/shift.sum

@@ -11,23 +11,22 @@ proc read_kit_lefs {} {
     }
 }
 
-proc read_kit {} {
+proc read_kit {{corners {slow fast}}} {
     global kit
     read_kit_lefs
 
     # The macros have only a typical view, so it serves both corners.
-    define_corners slow fast
-    foreach lib [concat $kit(lib,SS,LVT) $kit(lib,SS,SLVT)] {
-        read_liberty -corner slow $lib
+    define_corners {*}$corners
+    set ::kit_corners $corners
+    if {"slow" in $corners} {
+        foreach lib [concat $kit(lib,SS,LVT) $kit(lib,SS,SLVT) $kit(macro_libs)] {
+            read_liberty -corner slow $lib
+        }
     }
-    foreach lib [concat $kit(lib,FF,LVT) $kit(lib,FF,SLVT)] {
-        read_liberty -corner fast $lib
-    }
-    foreach lib $kit(macro_libs) {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $kit(macro_libs,fast) {
-        read_liberty -corner fast $lib
+    if {"fast" in $corners} {
+        foreach lib [concat $kit(lib,FF,LVT) $kit(lib,FF,SLVT) $kit(macro_libs,fast)] {
+            read_liberty -corner fast $lib
+        }
     }
 }
 

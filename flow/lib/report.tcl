@@ -23,7 +23,7 @@ proc report_stage {name} {
     set out [open $file w]
     puts $out "stage $name"
     puts $out [format "cells %d, cell area %.1f um2, SLVT %d (%.1f%%)" $cells $cell_area $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
-    foreach corner {slow fast} {
+    foreach corner $::kit_corners {
         puts $out [format "%s setup WNS %.1f ps, TNS %.1f ps" $corner \
             [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max]]
         puts $out [format "%s hold WNS %.1f ps, TNS %.1f ps" $corner \
@@ -31,9 +31,9 @@ proc report_stage {name} {
     }
     close $out
 
-    report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} \
-        > $build/reports/$name.setup.rpt
-    report_checks -path_delay min -corner fast > $build/reports/$name.hold.rpt
+    report_checks -path_delay max -corner [lindex $::kit_corners 0] -format full_clock_expanded \
+        -fields {slew cap fanout} > $build/reports/$name.setup.rpt
+    report_checks -path_delay min -corner [lindex $::kit_corners end] > $build/reports/$name.hold.rpt
     puts [exec cat $file]
 }
 

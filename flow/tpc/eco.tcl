@@ -62,18 +62,23 @@ if {$step eq "extract"} {
     close $out
 
 } elseif {$step eq "shift_check"} {
+    # With the fast corner alone, the shift constraints take their reference
+    # register as sign-off does. With both corners loaded they took one 17 ps
+    # later on run R15, and the ring inputs' hold read 17 ps better than in
+    # sign-off.
     set stage $::env(ECO_STAGE)
     set report_name [dict get $report_names $stage]
     load_stage $stage
     set_propagated_clock [all_clocks]
-    read_extraction $stage
-    report_stage $report_name.shift
+    read_spef -corner fast $build/$stage.spef
+    read_constraints
     set rows [hold_endpoints $margin(eco,hold)]
     set out [open $build/reports/$report_name.shift_hold.tsv w]
     foreach {pin slack} $rows {
         puts $out [format "%s\t%.2f" $pin $slack]
     }
     close $out
+    report_stage $report_name.shift
     puts "eco: [expr {[llength $rows] / 2}] shift endpoints under $margin(eco,hold) ps of hold at the fast corner"
 
 } elseif {$step eq "edit"} {
@@ -98,8 +103,8 @@ if {$step eq "extract"} {
     set placement_status [dict create]
     set masters [dict create]
     foreach inst [$block getInsts] {
-        dict set placement_status $inst [$inst getPlacementStatus]
-        dict set masters $inst [[$inst getMaster] getName]
+        dict set placement_status [$inst getName] [$inst getPlacementStatus]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     remove_fillers
     foreach inst [$block getInsts] {
@@ -192,8 +197,8 @@ if {$step eq "extract"} {
     # legalize the new cells
     detailed_placement
     foreach inst [$block getInsts] {
-        if {[dict exists $placement_status $inst]} {
-            $inst setPlacementStatus [dict get $placement_status $inst]
+        if {[dict exists $placement_status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $placement_status [$inst getName]]
         }
     }
     check_placement -verbose
@@ -203,8 +208,8 @@ if {$step eq "extract"} {
     set new_cells 0
     set touched [dict create]
     foreach inst [$block getInsts] {
-        if {[dict exists $masters $inst]} {
-            set old [dict get $masters $inst]
+        if {[dict exists $masters [$inst getName]]} {
+            set old [dict get $masters [$inst getName]]
             set master [$inst getMaster]
             if {$old ne [$master getName] && [regsub {_ASAP7_75t_\w+$} $old {}] ne [regsub {_ASAP7_75t_\w+$} [$master getName] {}]} {
                 error "eco: [$inst getName] went from $old to [$master getName], which is no threshold swap"

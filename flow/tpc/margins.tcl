@@ -24,8 +24,9 @@ set margin(cts,port_window) 20
 # 164 ps of hold, so this lead costs neither.
 set margin(cts,macro_lead) 40
 
-# Scan shift gets its own hold repair after the tree (flow/tpc/shift.tcl)
-# and no later stage times that mode, so its margin also covers routing.
+# Scan shift gets its own hold repair after the tree (flow/tpc/shift.tcl),
+# timed at the fast corner alone as sign-off times it, and the ECO mends
+# what routing takes from it. The margin covers routing.
 set margin(shift,hold) 20
 
 # Global route keeps 10 ps for the difference to extraction. Hold lost 9 ps

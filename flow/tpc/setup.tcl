@@ -18,4 +18,10 @@ set flow_sdc $::env(FLOW_SDC)
 set routing_layers {M2 M7}
 set clock_routing_layers {M4 M7}
 
-read_kit
+# A session can load the fast corner alone (FLOW_CORNERS), as sign-off
+# does, where the reference register of the port delays must be sign-off's.
+if {[info exists ::env(FLOW_CORNERS)]} {
+    read_kit $::env(FLOW_CORNERS)
+} else {
+    read_kit
+}
