@@ -10,7 +10,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Test mode selects clk_core for the ring domain and bypasses the reset
 # synchronizers, and the scan enable holds every chain in shift.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# OpenROAD passes no clock edge through a clock gate whose test enable is
+# held at 1, so in the flow's sessions the gated registers would have no
+# clock, no hold repair and no part in the mean arrival of the port delays.
+# The flow therefore leaves the scan enable free (flow_scan_enable_free).
+if {![info exists ::flow_scan_enable_free]} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -18,7 +18,7 @@ endif
 RTL_INCLUDES ?=
 
 FLOW_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) FLOW_SDC=constraints/tpc_func.sdc
-SHIFT_ENV = $(FLOW_ENV:constraints/tpc_func.sdc=constraints/tpc_shift.sdc) FLOW_CORNERS=fast
+SHIFT_ENV = $(FLOW_ENV:constraints/tpc_func.sdc=constraints/tpc_shift.sdc) FLOW_CORNERS=fast FLOW_SCAN_ENABLE_FREE=1
 RUN_OPENROAD = $(FLOW_ENV) taskset -c $(CPUS) $(OPENROAD) -no_init -exit
 STAMPS = $(BUILD)/stamps
 LIBRARY = flow/tpc/setup.tcl flow/tpc/margins.tcl flow/tpc/scan.tcl $(wildcard flow/lib/*.tcl) $(KIT_DIR)/kit.tcl

@@ -62,10 +62,10 @@ if {$step eq "extract"} {
     close $out
 
 } elseif {$step eq "shift_check"} {
-    # With the fast corner alone, the shift constraints take their reference
-    # register as sign-off does. With both corners loaded they took one 17 ps
-    # later on run R15, and the ring inputs' hold read 17 ps better than in
-    # sign-off.
+    # The fast corner alone and the scan enable left free (see the shift
+    # constraints) give the port delays sign-off's reference register. With
+    # the gated registers unclocked, run R15's mean arrival read 18 ps late
+    # and the ring inputs' hold 17 ps better than in sign-off.
     set stage $::env(ECO_STAGE)
     set report_name [dict get $report_names $stage]
     load_stage $stage

@@ -18,8 +18,14 @@ set flow_sdc $::env(FLOW_SDC)
 set routing_layers {M2 M7}
 set clock_routing_layers {M4 M7}
 
+# read by the shift constraints
+if {[info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
+    set flow_scan_enable_free 1
+}
+
 # A session can load the fast corner alone (FLOW_CORNERS), as sign-off
-# does, where the reference register of the port delays must be sign-off's.
+# times each corner, so that the port delays take sign-off's reference
+# register.
 if {[info exists ::env(FLOW_CORNERS)]} {
     read_kit $::env(FLOW_CORNERS)
 } else {
