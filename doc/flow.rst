@@ -9,7 +9,7 @@ Figures name the run that made them. R13 and R14 ran the flow of commit da23c4f,
 File                        Content
 =========================== ======================================================================================
 flow/kit/make_kit.py        ``make kit``: views, barred cells and cell lists, written to build/kit
-flow/lib/kit.tcl            ``read_kit_lefs``, ``read_kit`` (corners slow and fast), ``set_parasitics``, ``apply_dont_use``, ``allow_slvt``
+flow/lib/kit.tcl            ``read_kit_lefs``, ``read_kit`` (corners slow and fast, or those named), ``set_parasitics``, ``apply_dont_use``, ``allow_slvt``
 flow/lib/stage.tcl          ``load_stage``, ``read_constraints``, ``update_parasitics``, ``save_stage``
 flow/lib/report.tcl         stage, path, unit and port reports, net capacitances and endpoint slacks
 flow/lib/coupling.py        global-route parasitics scaled by the density of each net's gcells
@@ -67,11 +67,11 @@ Margin                ps      Reason
 ``cts,hold``          10      none written
 ``cts,port_window``   20      port registers balanced to 20 ps of the mean after the tree, leaving 25 ps of the specification's 45.45 ps for hold buffers, routing and extraction
 ``cts,macro_lead``    40      lead of the SRAMs on their writers at FF, covering most of their 50 ps hold time (R13: 235 ps of setup to spare on their inputs)
-``shift,hold``        20      no later stage times scan shift, so it covers routing too
+``shift,hold``        20      routing's effect on the ring inputs in scan shift, which the ECO mends where it is not enough
 ``route,setup``       10      difference to extraction
 ``route,hold``        15      hold lost 9 ps from global route to extraction at SS (R11)
 ``eco,setup``         10      the swaps' effect on the reference register, since the ECO times with sign-off's extraction (0.2 ps from sign-off on R13's smp_ready paths)
-``eco,hold``          5       at FF
+``eco,hold``          5       at FF, in both modes
 ===================== ======= ==========================================================================================
 
 R13's last pass and R14 ran the ECO at 25 ps, when it still read its constraints before the extraction. Setup repair covers every failing endpoint (``repair_tns`` 100), since a full pass took 17 minutes on 92,000 cells that missed by 70 ps (R08).
@@ -97,6 +97,23 @@ final                   finish     flow/tpc/finish.tcl               6_final.odb
 stream                  gds        flow/lib/stream_gds.py (KLayout)  6_final.gds
 sign-off and checks     signoff    ``signoff``, project's checks     reports, flow figures
 ======================= ========== ================================= =========================
+
+The ECO is six OpenROAD sessions, each with its own log (5_eco_<step>_<stage>.log). The extraction disturbs the router's patches in memory, and one session reads only one mode's constraints, so the steps are kept apart.
+
+================ ===================== =====================================================================
+Step             Database              Work
+================ ===================== =====================================================================
+extract          5_route               the kit's extraction into 5_route.spef, functional timing before the ECO
+shift_check      5_route               shift endpoints under the hold margin at FF, from that SPEF
+edit             5_route               threshold swaps for setup, SLVT leaf buffers and hold buffers for hold in both modes, incremental global route of the changed nets
+route            5_3_eco_edit          detailed route of the changed nets, fill
+extract          5_4_eco_route         extraction and functional timing after the ECO (the 5_eco reports)
+shift_check      5_4_eco_route         shift hold after the ECO
+================ ===================== =====================================================================
+
+The edit step keeps every existing cell where it is (locked while the new buffers are legalized) and removes the wires of each net that a new buffer joins. The functional hold buffers come from ``repair_timing -hold``. The shift endpoints get BUFx2 cells in front of the capturing pin, as many as their remaining shortfall needs at 8 ps each, after the functional buffers have been counted. If the detailed router finds a pin without an access point (DRT-1231), that pin's net loses its wires too and the route runs again, up to three times.
+
+The shift sessions (the shift stage and the ECO's shift checks) load the fast corner alone and leave the scan enable free. OpenROAD passes no clock edge through a clock gate whose test enable is held at 1, so with the shift SDC as sign-off reads it the gated registers had no clock in these sessions. The mean clock arrival of the port delays then came from the ungated registers alone, 18 ps later than sign-off's on R15, and the ring inputs' hold in shift read 17 ps better than sign-off's. The shift SDC applies the case analysis on ``scan_en`` unless ``flow_scan_enable_free`` is set, which flow/tpc/setup.tcl does when ``FLOW_SCAN_ENABLE_FREE`` is in the environment.
 
 Results after the kit are in build/tpc. PLACE_STEP and ROUTE_STEP choose the step in brackets. After the stream, ``make signoff`` runs ``signoff run signoff/tpc.toml`` and then ``scan-shift``, ``reset-sim``, ``check-floorplan``, ``clock-report`` and ``flow-figures``, each even when one before it fails.
 

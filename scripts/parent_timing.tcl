@@ -111,8 +111,11 @@ if {$side eq "flat"} {
     }
     read_db $odb
     read_spef $spef
+    # scan enable free, as in flow/tpc/views.tcl
     set ::clock_tree_built 1
+    set ::flow_scan_enable_free 1
     source constraints/tpc_$mode.sdc
+    unset ::flow_scan_enable_free
     foreach chosen [lsort [array names ::clock_arrival::chosen]] {
         puts "flat: port budgets of [string map {, { from }} $chosen]"
     }

@@ -148,7 +148,14 @@ foreach line $lines {
 }
 close $handle
 
+# In scan shift the scan enable is left free, as in the flow's shift
+# sessions, because a clock gate with its test enable held at 1 passes no
+# clock edge here. Sign-off clocks the gated registers, and the mean
+# arrival of the port budgets counts them.
 set ::clock_tree_built 1
+if {$mode eq "shift"} {
+    set ::flow_scan_enable_free 1
+}
 source $model_sdc
 set_propagated_clock [all_clocks]
 
