@@ -14,9 +14,12 @@ set_case_analysis 1 [get_ports test_mode]
 # OpenROAD passes no clock edge through a clock gate whose test enable is
 # held at 1, so in the flow's sessions the gated registers would have no
 # clock, no hold repair and no part in the mean arrival of the port delays.
-# The flow therefore leaves the scan enable free (flow_scan_enable_free).
+# The flow therefore leaves the scan enable free (flow_scan_enable_free)
+# and cuts only its own paths, which sign-off holds constant.
 if {![info exists ::flow_scan_enable_free]} {
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_false_path -from [get_ports scan_en]
 }
 
 # derates

@@ -166,12 +166,13 @@ $(VIEWS_CHECK)/flat_%.tsv: $(BUILD)/6_final.odb constraints/tpc_func.sdc constra
 views-check: $(VIEWS_CHECKED:%=$(VIEWS_CHECK)/flat_%.tsv)
 	$(RUN_VIEWS_CHECK) scripts/check_abstract.tcl > $(VIEWS_CHECK)/abstract.log 2>&1; status=$$?; \
 	    grep -E '^(ok|FAIL|abstract)' $(VIEWS_CHECK)/abstract.log; test $$status -eq 0
-	for run in $(VIEWS_CHECKED); do \
+	failed=""; for run in $(VIEWS_CHECKED); do \
 	    mode=$$(echo $$run | cut -d_ -f1); corner=$$(echo $$run | cut -d_ -f2); \
 	    SIDE=parent MODE=$$mode CORNER=$$corner $(RUN_VIEWS_CHECK) scripts/parent_timing.tcl > $(VIEWS_CHECK)/parent_$$run.log 2>&1; \
 	    status=$$?; grep -v -E '^(\[|OpenROAD|Features|This program|Components)' $(VIEWS_CHECK)/parent_$$run.log; \
-	    test $$status -eq 0 || exit 1; \
-	done
+	    test $$status -eq 0 || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi
 
 # Both checks must fail on a bad view: the slow timing against the fast
 # corner's models, and an abstract with a sample pin on the south edge.

@@ -88,14 +88,25 @@ if {$step eq "extract"} {
     read_extraction 5_route
     set block [ord::get_db_block]
 
-    # Shift endpoints to mend, with their functional hold slack before the
-    # edits, so that buffers added for the functional mode count for them
+    # Shift endpoints to mend. Where the functional repair works on the same
+    # pin, its gain counts for the shift mode too. On run R15 a gain taken
+    # from a pin that the functional repair did not touch left
+    # u_ring_node/reg_address[0]_reg/D without a buffer, and it missed by
+    # 0.8 ps after the ECO.
+    set func_pins [dict create]
+    set in [open $build/reports/5_eco_before.func_hold.tsv]
+    foreach line [split [string trim [read $in]] \n] {
+        if {$line eq ""} continue
+        dict set func_pins [lindex [split $line \t] 0] 1
+    }
+    close $in
     set shift_pins {}
     set in [open $build/reports/5_eco_before.shift_hold.tsv]
     foreach line [split [string trim [read $in]] \n] {
         if {$line eq ""} continue
         lassign [split $line \t] pin slack
-        dict set shift_pins $pin [list $slack [pin_slack $pin min]]
+        set func_before [expr {[dict exists $func_pins $pin] ? [pin_slack $pin min] : ""}]
+        dict set shift_pins $pin [list $slack $func_before]
     }
     close $in
 
@@ -175,7 +186,7 @@ if {$step eq "extract"} {
     set shift_buffers 0
     dict for {pin slacks} $shift_pins {
         lassign $slacks shift_slack func_before
-        set gained [expr {[pin_slack $pin min] - $func_before}]
+        set gained [expr {$func_before eq "" ? 0.0 : [pin_slack $pin min] - $func_before}]
         set lacking [expr {$margin(eco,hold) - $shift_slack - $gained}]
         if {$lacking <= 0} continue
         set count [expr {int(ceil($lacking / 8.0))}]
