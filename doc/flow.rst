@@ -111,9 +111,9 @@ extract          5_4_eco_route         extraction and functional timing after th
 shift_check      5_4_eco_route         shift hold after the ECO
 ================ ===================== =====================================================================
 
-The edit step keeps every existing cell where it is (locked while the new buffers are legalized) and removes the wires of each net that a new buffer joins. The functional hold buffers come from ``repair_timing -hold``. The shift endpoints get BUFx2 cells in front of the capturing pin, as many as their remaining shortfall needs at 8 ps each, after the functional buffers have been counted. If the detailed router finds a pin without an access point (DRT-1231), that pin's net loses its wires too and the route runs again, up to three times.
+The edit step keeps every existing cell where it is (locked while the new buffers are legalized) and removes the wires of each net that a new buffer joins. The functional hold buffers come from ``repair_timing -hold``. The shift endpoints get BUFx2 cells in front of the capturing pin, as many as their shortfall needs at 8 ps each. Where the functional repair worked on the same pin, its gain is counted first. If the detailed router finds a pin without an access point (DRT-1231), that pin's net loses its wires too and the route runs again, up to three times.
 
-The shift sessions (the shift stage and the ECO's shift checks) load the fast corner alone and leave the scan enable free. OpenROAD passes no clock edge through a clock gate whose test enable is held at 1, so with the shift SDC as sign-off reads it the gated registers had no clock in these sessions. The mean clock arrival of the port delays then came from the ungated registers alone, 18 ps later than sign-off's on R15, and the ring inputs' hold in shift read 17 ps better than sign-off's. The shift SDC applies the case analysis on ``scan_en`` unless ``flow_scan_enable_free`` is set, which flow/tpc/setup.tcl does when ``FLOW_SCAN_ENABLE_FREE`` is in the environment.
+The ECO's shift checks load the fast corner alone and leave the scan enable free. OpenROAD passes no clock edge through a clock gate whose test enable is held at 1, so with the shift SDC as sign-off reads it the gated registers have no clock in a flow session. The mean clock arrival of the port delays then came from the ungated registers alone, 18 ps later than sign-off's on R15, and the ring inputs' hold in shift read 17 ps better than sign-off's. The shift SDC applies the case analysis on ``scan_en`` unless ``flow_scan_enable_free`` is set, which flow/tpc/setup.tcl does when ``FLOW_SCAN_ENABLE_FREE`` is in the environment. The flow then cuts only the paths that start at ``scan_en`` itself, which sign-off holds constant. The shift stage still reads the SDC with the enable held and both corners loaded, because with the enable free its search of the ring registers' fanout had not ended after 35 minutes on R16, a run that was stopped there. Its repair therefore counts the port delays from a reference that can be off by tens of ps, and the ECO mends what is left.
 
 Results after the kit are in build/tpc. PLACE_STEP and ROUTE_STEP choose the step in brackets. After the stream, ``make signoff`` runs ``signoff run signoff/tpc.toml`` and then ``scan-shift``, ``reset-sim``, ``check-floorplan``, ``clock-report`` and ``flow-figures``, each even when one before it fails.
 

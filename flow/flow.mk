@@ -87,12 +87,15 @@ $(STAMPS)/cts.sum: flow/tpc/cts.tcl constraints/tpc_func.sdc $(LIBRARY) $(BUILD)
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(RUN_OPENROAD) flow/tpc/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
 
-# hold repair in scan shift, in a session with the shift constraints and the
-# fast corner alone
+# hold repair in scan shift, in a session with the shift constraints
+# With the scan enable left free, the search of the ring registers' fanout
+# in this stage had not ended after 35 minutes (run R16), so the stage keeps
+# both corners and the enable held at 1. The ECO's shift check reads the
+# shift timing as sign-off does.
 $(STAMPS)/shift.sum: flow/tpc/shift.tcl constraints/tpc_shift.sdc $(LIBRARY) $(BUILD)/4_cts.odb FORCE
 	$(checksum)
 $(BUILD)/4_2_shift.odb: $(STAMPS)/shift.sum
-	$(SHIFT_ENV) taskset -c $(CPUS) $(OPENROAD) -no_init -exit \
+	$(FLOW_ENV:constraints/tpc_func.sdc=constraints/tpc_shift.sdc) taskset -c $(CPUS) $(OPENROAD) -no_init -exit \
 	    flow/tpc/shift.tcl > $(BUILD)/4_2_shift.log 2>&1 || { tail -20 $(BUILD)/4_2_shift.log; exit 1; }
 
 # routing

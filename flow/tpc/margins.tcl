@@ -24,9 +24,10 @@ set margin(cts,port_window) 20
 # 164 ps of hold, so this lead costs neither.
 set margin(cts,macro_lead) 40
 
-# Scan shift gets its own hold repair after the tree (flow/tpc/shift.tcl),
-# timed at the fast corner alone as sign-off times it, and the ECO mends
-# what routing takes from it. The margin covers routing.
+# Scan shift gets its own hold repair after the tree (flow/tpc/shift.tcl).
+# That session clocks only the ungated registers (see the flow notes), so
+# its reference for the port delays can be off by tens of ps, and the ECO
+# mends what this margin does not cover.
 set margin(shift,hold) 20
 
 # Global route keeps 10 ps for the difference to extraction. Hold lost 9 ps
