@@ -180,9 +180,9 @@ if {$step eq "extract"} {
 
     # hold buffers in scan shift
     # No functional session sees these paths (the ring inputs in shift, for
-    # example), so each pin gets a chain of two-input-drive buffers for what
-    # its shift slack lacks after the functional buffers. A BUFx2 adds 9 to
-    # 13 ps at the fast corner on these short nets, counted here as 8.
+    # example), so each pin gets a chain of BUFx2 cells for what its shift
+    # slack lacks. A BUFx2 adds 9 to 13 ps at the fast corner on these short
+    # nets, counted here as 8.
     set shift_buffers 0
     dict for {pin slacks} $shift_pins {
         lassign $slacks shift_slack func_before
@@ -194,10 +194,13 @@ if {$step eq "extract"} {
         set load [sta::sta_to_db_inst [[get_pins $pin] instance]]
         set location [$load getLocation]
         set dbu [$block getDbUnitsPerMicron]
+        # insert_buffer numbers both names alike, so the net needs a name of
+        # its own. Named like its buffer, a SPEF node such as net:8 read as a
+        # pin of the buffer, and sign-off found those nets without parasitics.
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L \
                 -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-                -buffer_name eco_shift_hold -net_name eco_shift_hold
+                -buffer_name eco_shift_hold -net_name eco_shift_hold_net
         }
         incr shift_buffers $count
         puts [format "eco: %s shift hold %.1f ps, %d buffers, functional setup %.1f ps to %.1f ps" $pin \
