@@ -20,9 +20,11 @@ proc read_extraction {stage} {
 }
 
 # Endpoints under the hold margin at the fast corner: pin and slack in ps
+# A slack limit is given in the session's unit (ps), while a path's slack
+# comes back in seconds.
 proc hold_endpoints {margin} {
     set rows {}
-    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max [expr {$margin * 1e-12}] \
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
         -group_path_count 100000 -endpoint_path_count 1] {
         lappend rows [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
     }
@@ -135,7 +137,7 @@ if {$step eq "extract"} {
     # A register that misses hold at the fast corner first takes its clock
     # earlier: the tree buffer of its leaf becomes SLVT. A swap that costs
     # setup below the margin, or hold elsewhere, is taken back.
-    set hold_target [expr {$margin(eco,hold) * 1e-12}]
+    set hold_target $margin(eco,hold)
     set leaf_swaps 0
     for {set pass 0} {$pass < 3} {incr pass} {
         set leaves [dict create]
@@ -159,10 +161,10 @@ if {$step eq "extract"} {
             $buffer swapMaster [[ord::get_db] findMaster [regsub {_L$} [$old getName] _SL]]
             set setup_after [worst_slack -corner slow -max]
             set hold_after [worst_slack -corner fast -min]
-            if {$setup_after < min($setup_before, $margin(eco,setup) * 1e-12) || $hold_after < $hold_before} {
+            if {$setup_after < min($setup_before, $margin(eco,setup)) || $hold_after < $hold_before} {
                 $buffer swapMaster $old
                 puts [format "eco: %s kept, setup %.1f ps, hold %.1f ps with SLVT" $name \
-                    [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}]]
+                    $setup_after $hold_after]
             } else {
                 incr swapped
             }
