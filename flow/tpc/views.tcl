@@ -135,8 +135,9 @@ if {![dict size $arrival_clock]} {
 
 # model constraints
 # The model is written without driving cells, because write_timing_model
-# counts the clock port's driver into every arc. It sets port delays aside
-# while it runs, so they are left out here too.
+# counts the clock port's driver into every arc. The clock ports get theirs
+# back below, and their arrival is taken out of the arcs. The model sets port
+# delays aside while it runs, so they are left out here too.
 set model_sdc $build/views_${mode}_${corner}_model.sdc
 set handle [open $model_sdc w]
 foreach line $lines {
@@ -159,6 +160,38 @@ if {$mode eq "shift"} {
 source $model_sdc
 set_propagated_clock [all_clocks]
 
+# The clock ports are driven as in the SDC, the data inputs are not. From an
+# ideal edge the first buffer of each branch of the tree ran fast by an
+# amount that depends on its size (R15 shift, slow corner: 9.4 ps on the
+# BUFx12 ahead of the ring clock mux and the clock gates, 3.1 ps on the
+# BUFx6f ahead of the other registers), which put the ring and scan ports
+# 11 to 13 ps off the flat timing. The parent times its own driver, so the
+# arrival at the nearest load of the clock port is taken out of every clock
+# arc below. OpenSTA puts the driver's delay on the wires to the loads and
+# none on the port itself.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\s.*-lib_cell\s+(\S+)} $line -> cell]} {
+        set_driving_cell -lib_cell $cell [get_ports $clock_ports]
+    }
+}
+
+proc port_arrival {clock side} {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    set arrivals {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend arrivals [get_property [get_pins [$iterm getName /]] arrival_${side}_rise]
+        }
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+
 # timing model
 if {$mode eq "func"} {
     set model tpc_$corner
@@ -177,11 +210,10 @@ write_timing_model -library_name $model -cell_name tpc $build/views_$model.lib
 # as the model defines them, and a second library holds the earliest
 # clock-to-output delays for hold. The delay arcs stay underated, because
 # the parent derates them as the flat layout derates the launch path.
-set clock_ports {}
+set drivers [dict create]
 foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
+    dict set drivers [get_name $clock] max [port_arrival $clock min]
+    dict set drivers [get_name $clock] min [port_arrival $clock max]
 }
 set data_inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
 set margins [dict create]
@@ -196,7 +228,7 @@ foreach clock [all_clocks] {
                         continue
                     }
                     set data [$path data_arrival_time]
-                    set latency [$path target_clk_delay]
+                    set latency [expr {[$path target_clk_delay] - 1e-12 * [dict get $drivers $name $delay]}]
                     set check [$path margin]
                     set value [expr {1e12 * ($delay eq "max" ? $data - $latency + $check : $latency - $data + $check)}]
                     set key [list [get_full_name $port] $name [expr {$delay eq "max" ? "setup_rising" : "hold_rising"}] ${edge}_constraint]
@@ -242,6 +274,23 @@ foreach clock [all_clocks] {
     }
     unset_output_delay -clock $clock [all_outputs]
 }
+set late_shifts [dict create]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set late [port_arrival $clock max]
+    set early [port_arrival $clock min]
+    foreach port [all_outputs] {
+        foreach edge {rise fall} {
+            set key [list [get_full_name $port] $name rising_edge cell_$edge]
+            dict set late_shifts $key [expr {-$late}]
+            if {[dict exists $shifts $key]} {
+                dict set shifts $key [expr {[dict get $shifts $key] - $early}]
+            } else {
+                dict set shifts $key [expr {-$early}]
+            }
+        }
+    }
+}
 foreach line $lines {
     if {[regexp {^\s*set_timing_derate\s} $line]} {
         eval $line
@@ -283,7 +332,7 @@ proc corrected_model {text library margins shifts} {
 set handle [open $build/views_$model.lib]
 set text [read $handle]
 close $handle
-foreach {library shifted} [list $model {} ${model}_min $shifts] {
+foreach {library shifted} [list $model $late_shifts ${model}_min $shifts] {
     lassign [corrected_model $text $library $margins $shifted] corrected changed
     set handle [open $views/$library.lib w]
     puts -nonewline $handle $corrected
