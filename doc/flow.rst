@@ -3,7 +3,7 @@ Flow library
 
 The tpc block is built from the RTL to the GDS by a make flow of Yosys, OpenROAD and KLayout scripts on the ASAP7 kit as installed with OpenROAD flow scripts ($FLOW_HOME). The kit set-up in flow/kit and the library in flow/lib can be reused by the next block. The stage scripts and margins in flow/tpc, the constraints and the sign-off configuration are tpc's own.
 
-Figures name the run that made them. R13 and R14 ran the flow of commit da23c4f, and R14, a clean ``make signoff``, gave R13's sign-off figures exactly. Three parts of the present flow came after that commit: ``update_parasitics``, the density scaling in coupling.py and the clock-tree and ECO margins now in flow/tpc/margins.tcl. Run R15 (commit 5a93693) is the first with all three. It took the capacitance figure to 85.1% on a route that the scaling was not fitted on, and missed hold at FF by 3.8 ps.
+Figures name the run that made them. R13 and R14 ran the flow of commit da23c4f, and R14, a clean ``make signoff``, gave R13's sign-off figures exactly. Three parts of the present flow came after that commit: ``update_parasitics``, the density scaling in coupling.py and the clock-tree and ECO margins now in flow/tpc/margins.tcl. Run R15 (commit 5a93693) is the first with all three. It took the capacitance figure to 85.1% on a route that the scaling was not fitted on, and missed hold at FF by 3.8 ps. Run R17 (commit 54229f1, release 1.0) added the hold ECO with its incremental route and the ECO's shift checks, and passed sign-off in both modes at every corner with the same capacitance figure.
 
 =========================== ======================================================================================
 File                        Content

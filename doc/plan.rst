@@ -208,7 +208,9 @@ The port delays count from the register nearest the mean arrival, which the cons
 
 Scan flip-flops are swapped in before placement and stitched after global placement. The flops are ordered by clock branch, each branch walked in vertical bands of 10 um (up one band and down the next) and the branches west to east, and the order is cut into eight chains of equal length. Neighbours in a chain then share a clock gate, so the scan inputs need no hold buffers for the skew between branches. Stitched by location alone, 1,075 scan inputs needed hold buffers after the tree. No chain ends on a synchronizer's first stage.
 
-The flow times the functional mode, where the ring domain runs on ``ring_clk`` and its paths to and from the core are bounded crossings without a hold check. In shift the same paths have one clock. A separate stage after the tree (flow/tpc/shift.tcl) reads the shift constraints and repairs hold only on the ring registers' pins and on what the ring registers drive, because every other path has the same clock and the same hold check in both modes and is repaired by the functional stages. Its margin is 20 ps, since no later stage times shift. On R11's tree 308 endpoints were inside that margin, the worst at -20 ps at the fast corner (scan input 0 into a ring register), and 362 buffers brought them to +20 ps.
+The flow times the functional mode, where the ring domain runs on ``ring_clk`` and its paths to and from the core are bounded crossings without a hold check. In shift the same paths have one clock. A separate stage after the tree (flow/tpc/shift.tcl) reads the shift constraints and repairs hold only on the ring registers' pins and on what the ring registers drive, because every other path has the same clock and the same hold check in both modes and is repaired by the functional stages. Its margin is 20 ps. On R11's tree 308 endpoints were inside that margin, the worst at -20 ps at the fast corner (scan input 0 into a ring register), and 362 buffers brought them to +20 ps.
+
+Routing takes part of that margin, and this stage cannot clock the registers behind the clock gates (OpenROAD passes no edge through a gate whose test enable is held at 1), so it counts the port delays from a mean arrival that was 18 ps late on R15. The ECO on the routed database therefore times shift once more, at the fast corner alone and with the scan enable left free, as sign-off times it. It mends every endpoint of either mode under 5 ps of hold with buffers and an incremental route of the nets they touch (runs/r16_r17_hold_eco.rst).
 
 Memories
 --------

@@ -34,7 +34,7 @@ No input at the pins can corrupt a stored word, so the parity error is raised in
 Coverage and mutants
 --------------------
 
-Sign-off's coverage reaches all 1,710 lines and 763 branches that are left after the exclusions in signoff/tpc.toml. The mutant check passes both bars, with 28 of 30 mutants caught over all modules and 17 of 20 in control logic. These figures come from ``signoff run signoff/tpc.toml --only lock,design,bench,coverage,mutants`` on commit da23c4f, and the run with the parity case of ``test=errors`` added gives the same figures and the same five survivors. Run R13's sign-off had the same survivors.
+Sign-off's coverage reaches all 1,710 lines and 763 branches that are left after the exclusions in signoff/tpc.toml. The mutant check passes both bars, with 28 of 30 mutants caught over all modules and 17 of 20 in control logic. These figures come from ``signoff run signoff/tpc.toml --only lock,design,bench,coverage,mutants`` on commit da23c4f, and the run with the parity case of ``test=errors`` added gives the same figures and the same five survivors. Run R13's sign-off had the same survivors. The release run R17 (commit 54229f1) gave the same coverage and mutant figures and passed the bench (12 runs) and the gate simulation (24 runs).
 
 A survivor that no bench run can catch is taken to the engine proofs of tests/formal (``make formal``). The harness there holds ``tpc_store``, ``tpc_addr_gen``, both lanes and both twiddle generators, wired as in ``tpc``. The load and drain ports and the table loader's write port are free inputs, and the SRAM outputs are free as well. Three things are assumed: the core reset comes first and lasts at least two edges, every loaded size is one of the table's, and the table loader does not write once symbols are loaded. The lanes run on the ungated clock in the harness. A gate only removes edges, and where the window property below holds, the removed edges fall on idle control state. Each property has a variant that must fail.
 

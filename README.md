@@ -4,37 +4,44 @@ The tpc block turns one carrier's rate-matched PUSCH bits into DFT-spread, preco
 
 ![Routed tpc, cells coloured by unit](doc/images/tpc_layout.png)
 
-The picture shows the routed L-shaped block of runs R13 and R14, whose stage and sign-off figures are identical: the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
+The picture shows the routed L-shaped block of the release run R17: the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
 
 ## Targets and results
 
-Two clean runs stand behind this table, each one `make signoff` from a clean checkout at a pinned thread count, on the RTL frozen at commit b544ec8. Run R14 (commit da23c4f, runs/r14_clean.rst) is the flow that passes the sign-off command. Run R15 (commit 5a93693, runs/r15_closure.rst) is the flow on main now, which fixed the port reference, the port register balance, the SRAM clocks and the global-route estimate, and misses hold by a few ps.
+Release 1.0 is commit 54229f1. Its clean run R17 (`make signoff THREADS=8 CPUS=0-7` and `make views` from a clean checkout, runs/r16_r17_hold_eco.rst) stands behind this table, on the RTL frozen at commit b544ec8. R17 gave SIGNOFF PASS in both modes at every corner.
 
-| Target | Specification | R15 (flow on main) | R14 (commit da23c4f) | Source |
-| --- | --- | --- | --- | --- |
-| 3,240-point symbol interval | at most 12,000 cycles | 11,405 cycles | 11,405 cycles | sign-off bench |
-| Bench on RTL and netlists | all runs pass | 12 of 12 on RTL (parity flip in the errors run), gate simulation 24 of 24 | 12 of 12, 24 of 24 | sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | same | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | same | sign-off mutants |
-| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met, worst +10.1 ps (func, SS) | met, worst +7.0 ps | sign-off slack |
-| Hold | no negative slack, 8 ps | missed: -3.8 ps (func, FF, 3 endpoints), -6.9 ps (shift, FF, 11 endpoints) | met, worst +2.7 ps (FF) | sign-off slack |
-| Port registers | within 5% of the period of the mean arrival | worst 27.7 ps against 45.45 ps | 44.9 ps | sign-off clocks |
-| Port paths, flow against sign-off | recorded | ECO within 1.6 ps on every interface | not measured | flow-figures |
-| Clock skew | recorded | clk_core 124.6 ps in sign-off, ring_clk 19 ps | 141.7 ps | sign-off clocks, clock-report |
-| Cells | about 50,000 planned, limit 100,000 | 84,702 after synthesis, 97,902 placed | 84,702, 100,264 | sign-off size |
-| Hold buffers before routing | recorded | 4,145 | 6,130 | stage logs |
-| Outline | L, 1.3:1, notch 35% by 40%, die area goal 76,410 um2 | 314.44 x 243.00 um, 76,409 um2, core 63,646 um2 at 52.00% | same | sign-off goals, check-floorplan |
-| SLVT share | at most 25% | 3.8% (3,676 of 97,670 cells) | 3.6% | check-floorplan |
-| Scan | eight chains within one flop | 8 chains of 1,147 or 1,148 | same | check-floorplan, scan-shift |
-| Signals on M1 to M7, DRC, LVS | no signal above M7, no marker beyond a stock block's | pass, no router violation | pass | sign-off routing, drc, lvs |
-| Static IR drop | at most 3% per rail | VDD 2.14%, VSS 2.16% | 2.14%, 1.86% | sign-off ir |
-| Power | recorded | 92.5 mW at TT on the sustained workload | 92.6 mW | sign-off power |
-| Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | 85.1% | 72.8% | flow-figures |
-| Global-route margin | no endpoint that meets it fails sign-off | 0 of 19,077 | 0 of 19,077 | flow-figures |
+| Target | Specification | R17 (release 1.0) | Source |
+| --- | --- | --- | --- |
+| 3,240-point symbol interval | at most 12,000 cycles | 11,405 cycles | sign-off bench |
+| Bench on RTL and netlists | all runs pass | 12 of 12 on RTL (parity flip in the errors run), gate simulation 24 of 24 | sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
+| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met, worst +10.1 ps (func, SS) | sign-off slack |
+| Hold | no negative slack, 8 ps | met, worst +6.1 ps (func, FF) and +4.4 ps (shift, FF) | sign-off slack |
+| Port registers | within 5% of the period of the mean arrival | worst 27.8 ps against 45.45 ps | sign-off clocks |
+| Port paths, flow against sign-off | recorded | ECO within 3.4 ps of sign-off on every interface | flow-figures |
+| Clock skew | recorded | clk_core 123.5 ps in sign-off, ring_clk 18.9 ps | sign-off clocks, clock-report |
+| Cells | about 50,000 planned, limit 100,000 | 84,702 after synthesis, 97,924 placed | sign-off size |
+| Hold buffers | recorded | 4,145 before routing, 22 in the ECO | stage logs |
+| Outline | L, 1.3:1, notch 35% by 40%, die area goal 76,410 um2 | 314.44 x 243.00 um, 76,409 um2, core 63,646 um2 at 52.00% | sign-off goals, check-floorplan |
+| SLVT share | at most 25% | 3.8% (3,678 of 97,692 cells) | check-floorplan |
+| Scan | eight chains within one flop | 8 chains of 1,147 or 1,148 | check-floorplan, scan-shift |
+| Signals on M1 to M7, DRC, LVS | no signal above M7, no marker beyond a stock block's | pass, no router violation | sign-off routing, drc, lvs |
+| Static IR drop | at most 3% per rail | VDD 2.14%, VSS 2.16% | sign-off ir |
+| Power | recorded | 92.5 mW at TT on the sustained workload (estimate, typical-only SRAM model) | sign-off power |
+| Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | missed: 85.1% | flow-figures |
+| Global-route margin | no endpoint that meets it fails sign-off | 0 of 19,077 | flow-figures |
 
-The block is not signed off. R14 gave SIGNOFF PASS in both modes at every corner, with the project's scan shift, reset simulation, floorplan check and clock report passing, but it missed the global-route capacitance figure (72.8% against 90%) and left 0.6 ps on the port registers and 2.7 ps on hold. R15 took the port registers to 27.7 ps, setup to +10.1 ps, the capacitance figure to 85.1% and the hold buffers down by a third, and its ECO now agrees with sign-off within 1.6 ps on every port interface. Its sign-off failed on hold alone: a scan hop between two flops on one clock leaf that the threshold-swap ECO cannot separate, and ring inputs in scan shift that no stage after the shift stage times. Every miss stands in signoff/pending with its figure and cause. Release 1.0 has not been declared, because no run of one commit has yet passed the sign-off command with the present flow and views. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
+Release 1.0 is signed off by the sign-off command, and the project's scan shift, reset simulation, floorplan check, clock report and port correlation pass on it. One figure of the requirements is missed: 85.1% of the nets over 10 um have their global-route capacitance within 10% of extraction, against 90%. Four estimates were tried (runs/r13_capacitance.rst), and the misses left are nets over the macros and nets of 50 um and more, whose coupling to their neighbours the layer RC cannot know. `make signoff` therefore ends failed on `flow-figures` alone. The hand-off views of R17 were written by `make views`, and `make views-check` passes the abstract and every port of the functional views, but finds the parent view of scan shift at the slow corner up to 13.3 ps from the flat timing on 42 ring and scan ports. The cause was found after the release run (the timing models were written from an ideal clock edge), and the fix in flow/tpc/views.tcl (commit b111c96) took that comparison from 42 failing ports to none on R15's layout, but R17's views were built without it. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
 
-RTL freeze: the RTL is frozen at commit b544ec8, from which R10 to R15 were built. Later RTL changes need a reason from a report, a review or a failing test.
+What is open stands in signoff/pending, a row each with its figure and cause:
+
+| Row | Figure on R17 | Cause |
+| --- | --- | --- |
+| flow_capacitance | 85.1% of nets over 10 um within 10%, against 90% | coupling to neighbouring wires, which the layer RC cannot know, over the macros and on long nets |
+| views_check | shift views at SS up to 13.3 ps from the flat timing on 42 ring and scan ports, against 10 ps | models written from an ideal clock edge, fixed in the flow after the release run |
+
+RTL freeze: the RTL is frozen at commit b544ec8, from which R10 to R17 were built. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
