@@ -59,33 +59,57 @@ proc arrival {pin clock} {
 # Arrivals are kept only once timing has been updated.
 sta::worst_slack_cmd max
 
+# count, minimum, mean, maximum and spread
+proc summary {values} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+# The SRAM clock pins are kept apart, because the tree clocks them ahead of
+# their writers on purpose. Their lead is taken from the registers' mean.
 set file [open $report w]
 puts $file "clock insertion delay and skew, $corner corner, extracted parasitics"
-puts $file [format "%-10s %-14s %8s %9s %9s %9s %9s" clock registers count min_ps mean_ps max_ps skew_ps]
+puts $file [format "%-10s %-14s %8s %9s %9s %9s %9s %9s" clock pins count min_ps mean_ps max_ps skew_ps lead_ps]
 set failures 0
 foreach clock {clk_core ring_clk} {
-    set all {}
-    set at_ports {}
+    set groups [dict create registers {} ports {} sram {}]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set times [arrival $pin $clock]
         if {![llength $times]} continue
         set late [tcl::mathfunc::max {*}$times]
-        lappend all $late
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            dict lappend groups sram $late
+            continue
+        }
+        dict lappend groups registers $late
         if {[dict exists $port_registers [get_full_name $pin]]} {
-            lappend at_ports $late
+            dict lappend groups ports $late
         }
     }
-    foreach {group values} [list all $all ports $at_ports] {
-        if {![llength $values]} {
-            puts "CLOCK FAIL no $group registers of $clock"
+    foreach group {registers ports} {
+        if {![llength [dict get $groups $group]]} {
+            puts "CLOCK FAIL no $group clock pins of $clock"
             incr failures
             continue
         }
-        set low [tcl::mathfunc::min {*}$values]
-        set high [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        puts $file [format "%-10s %-14s %8d %9.1f %9.1f %9.1f %9.1f" $clock $group [llength $values] $low $mean $high [expr {$high - $low}]]
+        lassign [summary [dict get $groups $group]] count low mean high skew
+        if {$group eq "registers"} {
+            set register_mean $mean
+        }
+        puts $file [format "%-10s %-14s %8d %9.1f %9.1f %9.1f %9.1f %9s" $clock $group $count $low $mean $high $skew ""]
     }
+    set sram [dict get $groups sram]
+    if {$clock eq "clk_core" && ![llength $sram]} {
+        puts "CLOCK FAIL no SRAM clock pins of $clock"
+        incr failures
+    }
+    if {[llength $sram] && [info exists register_mean]} {
+        lassign [summary $sram] count low mean high skew
+        puts $file [format "%-10s %-14s %8d %9.1f %9.1f %9.1f %9.1f %9.1f" $clock sram $count $low $mean $high $skew [expr {$register_mean - $mean}]]
+    }
+    unset -nocomplain register_mean
 }
 close $file
 puts [exec cat $report]

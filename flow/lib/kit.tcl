@@ -56,7 +56,9 @@ proc set_parasitics {} {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
 
-    # Clock nets are estimated on M5, where the tree is routed.
+    # Clock nets are routed on M4 to M7 (clock_routing_layers) and are
+    # estimated with M5's values alone, which sit near the middle of that
+    # range.
     set_wire_rc -clock -layer M5
 }
 
@@ -72,4 +74,17 @@ proc allow_slvt {} {
     global kit
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use [lsearch -all -inline -glob $kit(dont_use) *_ASAP7_75t_SL]
+}
+
+# Filler cells close every row, so the wells and implants run through.
+# Each threshold flavour needs its own, and the decap cells stay out,
+# because their first metal could meet the routed wires.
+proc place_fillers {} {
+    set fillers {}
+    foreach flavour {L SL} {
+        lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+    }
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
 }

@@ -190,19 +190,10 @@ proc write_endpoint_slacks {file_name margin} {
 }
 
 # Worst setup and hold slack of the port paths by interface and corner, for
-# the correlation with sign-off
-proc report_port_paths {name} {
+# the correlation with sign-off. Groups pair a name with port patterns, and a
+# group of inputs is timed from its ports, a group of outputs to them.
+proc report_port_paths {name groups} {
     global build
-    set groups {
-        bs_in     {bs_valid bs_data[*] bs_last}
-        bs_out    {bs_ready}
-        smp_in    {smp_ready}
-        smp_out   {smp_valid smp_data[*] smp_last smp_tag[*]}
-        ring_in   {ring_in_valid ring_in_data[*]}
-        ring_out  {ring_out_valid ring_out_data[*]}
-        scan_in   {scan_in[*]}
-        scan_out  {scan_out[*]}
-    }
     set out [open $build/reports/$name.ports.rpt w]
     puts $out "group\tcorner\tsetup_ps\thold_ps\tendpoint"
     foreach {group patterns} $groups {
@@ -211,7 +202,7 @@ proc report_port_paths {name} {
             set row [list $group $corner]
             set where ""
             foreach side {max min} {
-                if {[string match *_in $group]} {
+                if {[get_property [lindex $ports 0] direction] eq "input"} {
                     set ends [find_timing_paths -from $ports -path_delay $side -corner $corner]
                 } else {
                     set ends [find_timing_paths -to $ports -path_delay $side -corner $corner]

@@ -494,7 +494,7 @@ global_connect
 
 update_parasitics placement
 report_stage 4_cts
-report_port_paths 4_cts
+report_port_paths 4_cts $port_groups
 report_worst_paths 4_cts 20
 report_clock_skew > $build/reports/4_cts.skew.rpt
 save_stage 4_cts

@@ -52,7 +52,7 @@ if {$step eq "extract"} {
     write_spef $build/$stage.spef
     read_extraction $stage
     report_stage $report_name
-    report_port_paths $report_name
+    report_port_paths $report_name $port_groups
     if {$report_name eq "5_eco"} {
         report_worst_paths $report_name 20
         report_failing_units $report_name
@@ -280,12 +280,6 @@ if {$step eq "extract"} {
         }
     }
 
-    set fillers {}
-    foreach flavour {L SL} {
-        lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
-    }
-    filler_placement $fillers
-    check_placement -verbose
-    global_connect
+    place_fillers
     save_stage 5_4_eco_route
 }

@@ -51,7 +51,7 @@ if {$step eq "global"} {
     file delete $build/5_1_grt_guides.odb $build/5_1_grt_layer_slow.spef $build/5_1_grt_layer_fast.spef
     read_constraints
     report_stage 5_1_grt
-    report_port_paths 5_1_grt
+    report_port_paths 5_1_grt $port_groups
     report_worst_paths 5_1_grt 20
     report_failing_units 5_1_grt
     write_net_caps $build/reports/5_1_grt.net_caps.csv
@@ -65,16 +65,7 @@ if {$step eq "global"} {
     detailed_route -output_drc $build/reports/5_2_route.drc.rpt -verbose 1
     save_stage 5_2_route
 
-    # Filler cells close every row, so the wells and implants run through.
-    # Each threshold flavour needs its own, and the decap cells stay out,
-    # because their first metal could meet the routed wires.
-    set fillers {}
-    foreach flavour {L SL} {
-        lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
-    }
-    filler_placement $fillers
-    check_placement -verbose
-    global_connect
+    place_fillers
 
     update_parasitics global_routing
     report_stage 5_route

@@ -18,6 +18,18 @@ set flow_sdc $::env(FLOW_SDC)
 set routing_layers {M2 M7}
 set clock_routing_layers {M4 M7}
 
+# interfaces of the port path reports
+set port_groups {
+    bs_in     {bs_valid bs_data[*] bs_last}
+    bs_out    {bs_ready}
+    smp_in    {smp_ready}
+    smp_out   {smp_valid smp_data[*] smp_last smp_tag[*]}
+    ring_in   {ring_in_valid ring_in_data[*]}
+    ring_out  {ring_out_valid ring_out_data[*]}
+    scan_in   {scan_in[*]}
+    scan_out  {scan_out[*]}
+}
+
 # read by the shift constraints
 if {[info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
     set flow_scan_enable_free 1
