@@ -5,7 +5,7 @@ THREADS ?= 4
 BUILD ?= build/tpc
 SIGNOFF ?= signoff
 
-.PHONY: all model-check vectors bench mutants early ci signoff reset-sim reset-sim-bad scan-shift scan-shift-bad picture clock-report flow-figures port-correlation-bad route-correlation
+.PHONY: all model-check vectors bench mutants early ci signoff reset-sim reset-sim-bad scan-shift scan-shift-bad picture clock-report clock-branches flow-figures port-correlation-bad route-correlation
 
 all: bench
 
@@ -95,6 +95,18 @@ clock-report:
 	    REPORT=$(BUILD)/reports/clock_$${corner%%:*}.rpt taskset -c $(CPUS) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
 	    > $(BUILD)/clock_$${corner%%:*}.log 2>&1 || { grep FAIL $(BUILD)/clock_$${corner%%:*}.log; tail -5 $(BUILD)/clock_$${corner%%:*}.log; exit 1; }; \
 	    cat $(BUILD)/reports/clock_$${corner%%:*}.rpt; \
+	done
+
+# The clk_core tree by clock-gate branch, one corner a session, from
+# sign-off's extraction, and its power at TT from sign-off's table too
+CLOCK_OUT ?= $(BUILD)/reports
+clock-branches:
+	mkdir -p $(CLOCK_OUT)
+	for corner in slow:SS fast:FF typical:TT; do \
+	    BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) CORNER=$${corner%%:*} SPEF=$(SIGNOFF_OUT)/parasitics/$${corner##*:}.spef \
+	    POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv REPORT=$(CLOCK_OUT)/clock_branches_$${corner%%:*}.rpt \
+	    taskset -c $(CPUS) $(OPENROAD) -no_init -exit scripts/clock_branches.tcl \
+	    > $(CLOCK_OUT)/clock_branches_$${corner%%:*}.log 2>&1 || { grep FAIL $(CLOCK_OUT)/clock_branches_$${corner%%:*}.log; exit 1; }; \
 	done
 
 flow-figures:

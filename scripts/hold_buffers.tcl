@@ -12,14 +12,30 @@ foreach variable {BUILD KIT_DIR THREADS FLOW_SDC HOLD_ODB} {
 set odb_file $::env(HOLD_ODB)
 set stage [file rootname [file tail $odb_file]]
 set stage_dir [file dirname $odb_file]
+set routed [expr {$stage in {5_route 5_eco 6_final}}]
+
+# stage databases in flow order
+set stage_names {3_place 4_cts 4_2_shift 5_1_grt}
+if {$routed} {
+    lappend stage_names 5_route
+}
+if {$stage in {5_eco 6_final}} {
+    lappend stage_names 5_eco
+}
 set stage_files {}
-foreach name {3_place 4_cts 4_2_shift 5_1_grt} {
+foreach name $stage_names {
     lappend stage_files $name $stage_dir/$name.odb
 }
 set inputs [list $odb_file $::env(FLOW_SDC) $::env(KIT_DIR)/kit.tcl {*}[dict values $stage_files]]
 
+# A shift run takes the port registers of the functional run (see below).
+set mode [string map {tpc_ {}} [file rootname [file tail $::env(FLOW_SDC)]]]
+set port_file $::env(BUILD)/reports/hold_buffers.$stage.port_registers.txt
+if {$mode ne "func"} {
+    lappend inputs $port_file
+}
+
 # Routed databases are timed with sign-off's extraction, one SPEF a corner.
-set routed [expr {$stage in {5_route 5_eco 6_final}}]
 if {$routed} {
     if {![info exists ::env(SPEF_DIR)]} {
         puts "HOLD FAIL SPEF_DIR is not set for the routed database $stage"
@@ -35,14 +51,13 @@ foreach file $inputs {
 }
 
 source [file dirname [info script]]/../flow/tpc/setup.tcl
-set mode [string map {tpc_ {}} [file rootname [file tail $flow_sdc]]]
 set report $build/reports/hold_buffers.$stage.$mode.rpt
 set table $build/reports/hold_buffers.$stage.$mode.csv
 
 # The resizer names its hold buffers hold<n>, in the hierarchy of the pin
-# it repairs.
+# it repairs. The ECO's shift buffers are eco_shift_hold<n>.
 proc is_hold_buffer {name} {
-    return [regexp {(^|/)hold[0-9]+$} $name]
+    return [regexp {(^|/)(eco_shift_)?hold[0-9]+$} $name]
 }
 
 # Stage of each hold buffer: the first stage database that holds it
@@ -60,7 +75,7 @@ proc hold_names {file} {
 }
 
 set stage_margin [dict create 3_place $margin(place,hold) 4_cts $margin(cts,hold) \
-    4_2_shift $margin(shift,hold) 5_1_grt $margin(route,hold)]
+    4_2_shift $margin(shift,hold) 5_1_grt $margin(route,hold) 5_eco $margin(eco,hold)]
 set stage_holds [dict create]
 set stage_added [dict create]
 set previous [dict create]
@@ -158,6 +173,12 @@ if {$routed} {
     estimate_parasitics -placement
     set parasitics "placement estimates"
 }
+
+# The port delays count from the register nearest the mean clock arrival,
+# chosen when the constraints are read, so they are read again on these
+# parasitics as the flow's stages do.
+read_constraints
+set_propagated_clock [all_clocks]
 sta::worst_slack_cmd min
 puts $out "parasitics: $parasitics"
 
@@ -330,15 +351,31 @@ set port_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts $out [format "clk_core mean arrival at the fast corner %.1f ps over %d registers" $port_arrival [llength $arrivals]]
 
 # Port registers, as the tree stage balances them
+# The tree stage finds them with the functional constraints. With the shift
+# constraints the same search from the inputs had not ended after 40 minutes
+# on R18's global route, so a shift run reads the list of the functional run
+# on the same database.
 set port_registers [dict create]
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 1e9] {
-    dict set port_registers [get_full_name [[$path_end pin] instance]] 1
+if {$mode eq "func"} {
+    foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 1e9] {
+        dict set port_registers [get_full_name [[$path_end pin] instance]] 1
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 1e9] {
+        dict set port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]] 1
+    }
+    set file [open $port_file w]
+    puts $file [join [dict keys $port_registers] \n]
+    close $file
+} else {
+    set file [open $port_file]
+    foreach name [split [string trim [read $file]] \n] {
+        dict set port_registers $name 1
+    }
+    close $file
 }
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 1e9] {
-    dict set port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]] 1
-}
+puts $out "port registers: [dict size $port_registers]"
 
 # Worst setup slack at the slow corner between units, from the worst path
 # of each endpoint
@@ -568,14 +605,20 @@ proc shares {group} {
     return [list [expr {round($total)}] $whole]
 }
 
+# stage columns of the tables
 set stages {4_cts 4_2_shift 5_1_grt}
-proc stage_counts {group} {
+if {"5_eco" in $stage_names} {
+    lappend stages 5_eco
+}
+set stage_labels [dict create 4_cts tree 4_2_shift shift 5_1_grt grt 5_eco eco]
+set stage_header [join [lmap name $stages {format %6s [dict get $stage_labels $name]}]]
+proc stage_columns {group} {
     global stages
     set counts {}
-    foreach name [concat $stages 3_place later] {
-        lappend counts [llength [lmap row $group {expr {[dict get $row stage] eq $name ? 1 : [continue]}}]]
+    foreach name $stages {
+        lappend counts [format %6d [llength [lmap row $group {expr {[dict get $row stage] eq $name ? 1 : [continue]}}]]]
     }
-    return $counts
+    return [join $counts]
 }
 
 proc group_rows {rows key} {
@@ -603,31 +646,34 @@ puts $out "setup: worst slow-corner slack at the capture pins and at the launch 
 
 puts $out ""
 puts $out "by stage"
-puts $out [format "%-14s %8s %10s %10s %7s %7s %10s %10s" stage buffers skew_med skew_gt20 share whole setup_capt setup_launch]
-foreach name [concat $stages 3_place later] {
+puts $out "(untimed: without a path in this run, scan_in: timed buffers whose path ends on a scan input)"
+puts $out [format "%-14s %8s %8s %8s %10s %10s %7s %7s %10s %10s" stage buffers untimed scan_in skew_med skew_gt20 share whole \
+    setup_capt setup_launch]
+foreach name [concat $stages [lmap other $stage_names {expr {$other in $stages ? [continue] : $other}}] later] {
     set group [lmap row $timed {expr {[dict get $row stage] eq $name ? $row : [continue]}}]
-    if {![llength $group]} continue
+    set missing [llength [lmap row $rows {expr {[dict get $row stage] eq $name && [dict get $row cause] eq "untimed" ? 1 : [continue]}}]]
+    if {![llength $group] && !$missing} continue
     set wide [llength [lmap row $group {expr {[dict get $row skew] ne "" && [dict get $row skew] > 20 ? 1 : [continue]}}]]
-    puts $out [format "%-14s %8d %10s %10d %7d %7d %10s %10s" $name [llength $group] \
+    set scan [llength [lmap row $group {expr {[string match */SI [dict get $row endpoint]] ? 1 : [continue]}}]]
+    puts $out [format "%-14s %8d %8d %8d %10s %10d %7d %7d %10s %10s" $name [llength $group] $missing $scan \
         [ps [median [lmap row $group {dict get $row skew}]]] $wide {*}[shares $group] \
         [ps [minimum [lmap row $group {dict get $row setup_capture}]]] [ps [minimum [lmap row $group {dict get $row setup_launch}]]]]
 }
 
 puts $out ""
 puts $out "by cause"
-puts $out [format "%-18s %8s %6s %6s %6s %10s %7s %7s %10s %10s" cause buffers tree shift grt skew_med share whole setup_capt setup_launch]
+puts $out [format "%-18s %8s %s %10s %7s %7s %10s %10s" cause buffers $stage_header skew_med share whole setup_capt setup_launch]
 set groups [group_rows $timed cause]
 foreach cause [by_size $groups] {
     set group [dict get $groups $cause]
-    lassign [stage_counts $group] tree shift route
-    puts $out [format "%-18s %8d %6d %6d %6d %10s %7d %7d %10s %10s" $cause [llength $group] $tree $shift $route \
+    puts $out [format "%-18s %8d %s %10s %7d %7d %10s %10s" $cause [llength $group] [stage_columns $group] \
         [ps [median [lmap row $group {dict get $row skew}]]] {*}[shares $group] \
         [ps [minimum [lmap row $group {dict get $row setup_capture}]]] [ps [minimum [lmap row $group {dict get $row setup_launch}]]]]
 }
 
 puts $out ""
 puts $out "by unit pair (setup_fwd: worst path launch unit to capture unit, setup_back: the opposite way)"
-puts $out [format "%-24s %-24s %8s %6s %6s %6s %10s %7s %10s %10s" launch capture buffers tree shift grt skew_med share setup_fwd setup_back]
+puts $out [format "%-24s %-24s %8s %s %10s %7s %10s %10s" launch capture buffers $stage_header skew_med share setup_fwd setup_back]
 set paired {}
 foreach row $timed {
     dict set row pair [list [dict get $row launch_unit] [dict get $row capture_unit]]
@@ -636,18 +682,17 @@ foreach row $timed {
 set groups [group_rows $paired pair]
 foreach pair [by_size $groups] {
     set group [dict get $groups $pair]
-    lassign [stage_counts $group] tree shift route
     lassign $pair launch capture
     set forward [expr {[dict exists $pair_setup $pair] ? [dict get $pair_setup $pair] : ""}]
     set back [list $capture $launch]
     set back [expr {[dict exists $pair_setup $back] ? [dict get $pair_setup $back] : ""}]
-    puts $out [format "%-24s %-24s %8d %6d %6d %6d %10s %7d %10s %10s" $launch $capture [llength $group] $tree $shift $route \
+    puts $out [format "%-24s %-24s %8d %s %10s %7d %10s %10s" $launch $capture [llength $group] [stage_columns $group] \
         [ps [median [lmap row $group {dict get $row skew}]]] [lindex [shares $group] 0] [ps $forward] [ps $back]]
 }
 
 puts $out ""
 puts $out "by skew bin"
-puts $out [format "%-14s %8s %6s %6s %6s %7s %7s" skew_ps buffers tree shift grt share whole]
+puts $out [format "%-14s %8s %s %7s %7s" skew_ps buffers $stage_header share whole]
 set edges {-40 -20 0 20 40 60 80 100}
 set bins [dict create]
 foreach row $timed {
@@ -675,8 +720,7 @@ lappend order ">= [lindex $edges end]"
 foreach bin $order {
     if {![dict exists $bins $bin]} continue
     set group [dict get $bins $bin]
-    lassign [stage_counts $group] tree shift route
-    puts $out [format "%-14s %8d %6d %6d %6d %7d %7d" $bin [llength $group] $tree $shift $route {*}[shares $group]]
+    puts $out [format "%-14s %8d %s %7d %7d" $bin [llength $group] [stage_columns $group] {*}[shares $group]]
 }
 
 puts $out ""
