@@ -9,7 +9,7 @@ Figures name the run that made them. R13 and R14 ran the flow of commit da23c4f,
 File                        Content
 =========================== ======================================================================================
 flow/kit/make_kit.py        ``make kit``: views, barred cells and cell lists, written to build/kit
-flow/lib/kit.tcl            ``read_kit_lefs``, ``read_kit`` (corners slow and fast, or those named), ``set_parasitics``, ``apply_dont_use``, ``allow_slvt``
+flow/lib/kit.tcl            ``read_kit_lefs``, ``read_kit`` (corners slow and fast, or those named), ``set_parasitics``, ``apply_dont_use``, ``allow_slvt``, ``place_fillers`` (route and ECO)
 flow/lib/stage.tcl          ``load_stage``, ``read_constraints``, ``update_parasitics``, ``save_stage``
 flow/lib/report.tcl         stage, path, unit and port reports, net capacitances and endpoint slacks
 flow/lib/coupling.py        global-route parasitics scaled by the density of each net's gcells
@@ -113,7 +113,7 @@ shift_check      5_4_eco_route         shift hold after the ECO
 
 The edit step keeps every existing cell where it is (locked while the new buffers are legalized) and removes the wires of each net that a new buffer joins. The functional hold buffers come from ``repair_timing -hold``. The shift endpoints get BUFx2 cells in front of the capturing pin, as many as their shortfall needs at 8 ps each. Where the functional repair worked on the same pin, its gain is counted first. If the detailed router finds a pin without an access point (DRT-1231), that pin's net loses its wires too and the route runs again, up to three times.
 
-The ECO's shift checks load the fast corner alone and leave the scan enable free. OpenROAD passes no clock edge through a clock gate whose test enable is held at 1, so with the shift SDC as sign-off reads it the gated registers have no clock in a flow session. The mean clock arrival of the port delays then came from the ungated registers alone, 18 ps later than sign-off's on R15, and the ring inputs' hold in shift read 17 ps better than sign-off's. The shift SDC applies the case analysis on ``scan_en`` unless ``flow_scan_enable_free`` is set, which flow/tpc/setup.tcl does when ``FLOW_SCAN_ENABLE_FREE`` is in the environment. The flow then cuts only the paths that start at ``scan_en`` itself, which sign-off holds constant. The shift stage still reads the SDC with the enable held and both corners loaded, because with the enable free its search of the ring registers' fanout had not ended after 35 minutes on R16, a run that was stopped there. Its repair therefore counts the port delays from a reference that can be off by tens of ps, and the ECO mends what is left.
+The ECO's shift checks load the fast corner alone and leave the scan enable free. OpenROAD passes no clock edge through a clock gate whose test enable is held at 1, so with the shift SDC as sign-off reads it the gated registers have no clock in a flow session. The mean clock arrival of the port delays then came from the ungated registers alone, 18 ps later than sign-off's on R15, and the ring inputs' hold in shift read 17 ps better than sign-off's. The shift SDC applies the case analysis on ``scan_en`` unless ``flow_scan_enable_free`` is set, which flow/tpc/setup.tcl does when ``FLOW_SCAN_ENABLE_FREE`` is in the environment. The flow then cuts only the paths that start at ``scan_en`` itself, which sign-off holds constant. The shift stage still reads the SDC with the enable held and both corners loaded, because with the enable free its search of the ring registers' fanout had not ended after 35 minutes on R16, a run that was stopped there. Its repair therefore counts the port delays from a reference that can be off by tens of ps, and the ECO mends what is left. The cause was found later on R18's tree database. With the enable free, the stage's first reading of the SDC, made before any parasitics, takes a ring register as the reference of the input delays, and OpenSTA then seeds the inputs again each time the search passes through the ring clock mux, so the search never empties. Reading the constraints once after the parasitics, or taking the endpoints from ``get_fanout``, ends it in seconds (run record R18 diagnosis). Either change moves the layout, so it is left to the next job.
 
 Results after the kit are in build/tpc. PLACE_STEP and ROUTE_STEP choose the step in brackets. After the stream, ``make signoff`` runs ``signoff run signoff/tpc.toml`` and then ``scan-shift``, ``reset-sim``, ``check-floorplan``, ``clock-report`` and ``flow-figures``, each even when one before it fails.
 
@@ -139,7 +139,7 @@ Proc                       File in build/tpc/reports     Content
 ``report_failing_units``   <stage>.units.rpt             failing setup endpoints and worst slack per unit
 ``write_net_caps``         5_1_grt.net_caps.csv          wire and pin capacitance of every signal and clock net, for the flow figures
 ``write_endpoint_slacks``  5_1_grt.slacks.csv            setup slack of every endpoint against the stage margin
-``report_port_paths``      <stage>.ports.rpt             worst setup and hold per interface and corner, for the port correlation
+``report_port_paths``      <stage>.ports.rpt             worst setup and hold per interface and corner, for the port correlation (``port_groups`` of the block's setup.tcl)
 ========================== ============================= ==========================================================
 
 A unit is the first level of the hierarchy. Setup is reported at the slow corner and hold at the fast corner.
@@ -152,6 +152,6 @@ stream_gds.py runs in KLayout in batch mode with the technology, LEFs and GDS na
 A new block
 -----------
 
-A new block writes its own setup.tcl, floorplan.tcl, pdn.tcl, place.tcl, cts.tcl, shift.tcl, route.tcl, eco.tcl, finish.tcl, views.tcl and margins.tcl in flow/<block>/, an SDC for each mode in constraints/ and its sign-off configuration in signoff/ (block file, locked limits, power feed points and pending list). flow/flow.mk and flow/synth.tcl name tpc's scripts, SDCs, top level and period, ``MACROS`` in make_kit.py names tpc's two SRAMs, and ``report_port_paths`` lists tpc's interfaces. All of these must be given the new block's.
+A new block writes its own setup.tcl, floorplan.tcl, pdn.tcl, place.tcl, cts.tcl, shift.tcl, route.tcl, eco.tcl, finish.tcl, views.tcl and margins.tcl in flow/<block>/, an SDC for each mode in constraints/ and its sign-off configuration in signoff/ (block file, locked limits, power feed points and pending list). flow/flow.mk and flow/synth.tcl name tpc's scripts, SDCs, top level and period, ``MACROS`` in make_kit.py names tpc's two SRAMs, and setup.tcl lists tpc's interfaces in ``port_groups`` for ``report_port_paths``. All of these must be given the new block's.
 
 Everything in flow/tpc is tpc's. floorplan.tcl holds the L outline, the banks and the pins, and pdn.tcl the bump grid and feed points. cts.tcl holds the SRAM clocks, the lanes' useful skew, the ring clock mux and the port register balance, and shift.tcl the ring domain in scan shift. scan.tcl finds tpc's synchronizer wrappers by name, and place.tcl asks it for eight chains. The margins, the layer RC and the density factors all come from tpc's runs, so a new block should check them against its own extraction first.

@@ -39,6 +39,8 @@ The store has six single-port banks of 2,048 x 39 bits, grouped as three sets (A
 
 Each set holds one symbol at a time and is in one of these roles: free, loading, loaded, transforming (source or destination of a pass), done, draining. The transform of one symbol uses two sets, which swap source and destination after every pass. The third set drains the previous result and loads the next symbol. Load and drain are chosen separately, so a finished symbol drains at once even while the next one is only partly loaded (for example when the rate matcher pauses), and a loaded symbol starts its passes as soon as a free partner set exists. Symbols always leave in the order in which they were accepted.
 
+The per-set descriptors (``set_symbol``, ``set_peak`` and ``set_exponent``) are arrays of three entries behind 2-bit set indices. Synthesis builds their read muxes over four entries and warns 201 times that the leg of index 3 has no driver. No read whose value is used can select index 3, because ``first_of`` returns only 0, 1 or 2 and a queue entry counts only once a done set has been written into it. The netlist reads entry 2 at index 3. The trace is in the run record R18 diagnosis (Synthesis warnings on the store's read muxes).
+
 The storage index n of a sample has mixed-radix digits d_0 .. d_(P-1) for the radices r_0 .. r_(P-1) of the size's P passes, with d_0 the most significant. The weight of digit i is w_i, the product of the radices after it. A sample's bank within its set is the parity of its digit sum, and its word address is floor(n / 2). Pass p combines the r_p samples that differ only in digit p.
 
 Two samples that share a word address differ only in the last digit, which is unique per bank if the last radix is even. The drain reads outputs k and k + 1 (k even), which differ only in digit 0, together from the two banks if the first radix is even. So every schedule starts and ends with a radix of 2 or 4. Every legal size has a factor of 4, so this always works.

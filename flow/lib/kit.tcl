@@ -56,9 +56,10 @@ proc set_parasitics {} {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
 
-    # Clock nets are routed on M4 to M7 (clock_routing_layers) and are
-    # estimated with M5's values alone, which sit near the middle of that
-    # range.
+    # Clock nets are estimated with M5's values alone. On run R18 the
+    # routed tree ran 85% of its segments over 2 um on M4 to M6, mostly M4
+    # and M5, and nearly half of its length in short drops to the pins on
+    # M2 and M3.
     set_wire_rc -clock -layer M5
 }
 
