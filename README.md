@@ -4,13 +4,13 @@ The tpc block turns one carrier's rate-matched PUSCH bits into DFT-spread, preco
 
 ![Routed tpc, cells coloured by unit](doc/images/tpc_layout.png)
 
-The picture shows the routed L-shaped block of the release run R17: the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
+The picture shows the routed L-shaped block of run R18 (release 1.0.1, the same layout as R17): the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
 
 ## Targets and results
 
-Release 1.0 is commit 54229f1. Its clean run R17 (`make signoff THREADS=8 CPUS=0-7` and `make views` from a clean checkout, runs/r16_r17_hold_eco.rst) stands behind this table, on the RTL frozen at commit b544ec8. R17 gave SIGNOFF PASS in both modes at every corner.
+Release 1.0.1 is commit 4254215, built as run R18 from a clean checkout (`make signoff THREADS=8 CPUS=0-7`, then `make views`, `make views-check` and `make views-check-bad` on the same build, run record "R18: release 1.0.1"). Since release 1.0 only the hand-off views have changed: their timing models now take the clock ports' arrival from the SDC's drive, and the layout is R17's, with every stage and sign-off figure the same. R18 gave SIGNOFF PASS in both modes at every corner, on the RTL frozen at commit b544ec8. Release 1.0 was commit 54229f1, built as run R17.
 
-| Target | Specification | R17 (release 1.0) | Source |
+| Target | Specification | R18 (release 1.0.1, as R17) | Source |
 | --- | --- | --- | --- |
 | 3,240-point symbol interval | at most 12,000 cycles | 11,405 cycles | sign-off bench |
 | Bench on RTL and netlists | all runs pass | 12 of 12 on RTL (parity flip in the errors run), gate simulation 24 of 24 | sign-off bench and gatesim |
@@ -31,17 +31,19 @@ Release 1.0 is commit 54229f1. Its clean run R17 (`make signoff THREADS=8 CPUS=0
 | Power | recorded | 92.5 mW at TT on the sustained workload (estimate, typical-only SRAM model) | sign-off power |
 | Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | missed: 85.1% | flow-figures |
 | Global-route margin | no endpoint that meets it fails sign-off | 0 of 19,077 | flow-figures |
+| Hand-off views against the flat timing | every port within 10 ps, abstract pins and obstructions as drawn | met: every port within 6.1 ps in functional mode and 3.1 ps in shift, at both corners; abstract as drawn | views-check |
 
-Release 1.0 is signed off by the sign-off command, and the project's scan shift, reset simulation, floorplan check, clock report and port correlation pass on it. One figure of the requirements is missed: 85.1% of the nets over 10 um have their global-route capacitance within 10% of extraction, against 90%. Four estimates were tried (runs/r13_capacitance.rst), and the misses left are nets over the macros and nets of 50 um and more, whose coupling to their neighbours the layer RC cannot know. `make signoff` therefore ends failed on `flow-figures` alone. The hand-off views of R17 were written by `make views`, and `make views-check` passes the abstract and every port of the functional views, but finds the parent view of scan shift at the slow corner up to 13.3 ps from the flat timing on 42 ring and scan ports. The cause was found after the release run (the timing models were written from an ideal clock edge), and the fix in flow/tpc/views.tcl (commit b111c96) took that comparison from 42 failing ports to none on R15's layout, but R17's views were built without it. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
+The sign-off command gives SIGNOFF PASS on the layout of releases 1.0 and 1.0.1, and the project's scan shift, reset simulation, floorplan check, clock report and port correlation pass on it. R18's views pass the project's parent-view check in both modes at both corners, where release 1.0's views missed it in scan shift at the slow corner (up to 13.3 ps on 42 ring and scan port paths). One figure of the requirements is missed: 85.1% of the nets over 10 um have their global-route capacitance within 10% of extraction, against 90%. Four estimates were tried (run record "R13 capacitance: where the global-route estimate misses extraction"), and the misses left are nets over the macros and nets of 50 um and more, whose coupling to their neighbours the layer RC cannot know. `make signoff` therefore ends failed on `flow-figures` alone, and by the requirements, which ask both flow figures to hold on the signing run, the block is not signed off. `signoff run --release` on R18's build also gave SIGNOFF PASS (30 checks passed, the record check among them). It does not judge the project's own flow figures. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
 
 What is open stands in signoff/pending, a row each with its figure and cause:
 
-| Row | Figure on R17 | Cause |
+| Row | Figure on R18 | Cause |
 | --- | --- | --- |
 | flow_capacitance | 85.1% of nets over 10 um within 10%, against 90% | coupling to neighbouring wires, which the layer RC cannot know, over the macros and on long nets |
-| views_check | shift views at SS up to 13.3 ps from the flat timing on 42 ring and scan ports, against 10 ps | models written from an ideal clock edge, fixed in the flow after the release run |
 
-RTL freeze: the RTL is frozen at commit b544ec8, from which R10 to R17 were built. Later RTL changes need a reason from a report, a review or a failing test.
+Commits after 4254215 change no stage's commands. They move the port groups of the stage reports into the block's set-up, write the filler placement once for the route and ECO stages, split the clock report's SRAM pins from the registers, and add the diagnosis scripts of the R18 diagnosis record. On R18's databases the new port report and filler placement gave byte-identical results, but no full build of those commits has been run.
+
+RTL freeze: the RTL is frozen at commit b544ec8, from which R10 to R18 were built. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -51,16 +53,16 @@ RTL freeze: the RTL is frozen at commit b544ec8, from which R10 to R17 were buil
 | model/ | the bit-exact reference model, its checks and the vector generator |
 | rtl/ | the RTL, one module per file |
 | tb/ | the top-level testbench and the SRAM simulation models |
-| tests/ | generated test vectors (tests/cases) and the unit benches (tests/unit) |
+| tests/ | test vectors and bad-input scripts (tests/cases), the unit benches (tests/unit) and the SBY proofs (tests/formal) |
 | constraints/ | the SDC of each mode |
 | flow/ | the kit set-up, synthesis and the OpenROAD flow library with the block's stage scripts |
-| scripts/ | the project's own checks and the layout picture |
+| scripts/ | the project's own checks, the layout picture and the diagnosis scripts that the run records use |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | runs/ | the run table and the records of deciding runs |
 
 ## Building and checking
 
-`make ci` is the test command and runs what every landing runs: the model check, the bench, coverage and the mutants through sign-off, the flow through global placement with its checks, early sign-off on the placed database and the floorplan check (about 20 minutes on 8 cores). `make signoff` builds the level from the RTL to the GDS (synthesis, floorplan, power grid, placement with scan, clock tree, hold repair in scan shift, global and detailed routing, the timing ECO and the final stage), runs `signoff run signoff/tpc.toml` in both modes and every corner, and then the project's own checks of the final layout: `scan-shift`, `reset-sim` (a four-state Icarus simulation in which no handshake output is unknown after reset), `check-floorplan` (outline, utilization, macros, keep-outs, pin sides, routing layers, chains and the SLVT share), `clock-report` (insertion delay and skew overall and at the port registers, per corner) and `flow-figures` (the two flow figures with their correlation tables, and the port paths of the flow's stages against sign-off). It takes about three hours on 8 cores. `make views` writes the hand-off views (GDS, abstract LEF, netlist, and the SPEF, Liberty models and standalone SDC of each corner and mode), `make views-check` reads them as a parent would and times every port path against the flat design, and `make picture` draws the layout. `make formal` runs the SBY proofs behind three of the mutant survivors, and `make route-correlation` splits the global-route capacitance misses net by net. Stages are rebuilt when the checksum of their inputs changes. `THREADS` and `CPUS` pin a run to a fixed thread count, and a run repeats exactly at the same count.
+`make ci` is the test command and runs what every landing runs: the model check, the bench, coverage and the mutants through sign-off, the flow through global placement with its checks, early sign-off on the placed database and the floorplan check (about 20 minutes on 8 cores). `make signoff` builds the level from the RTL to the GDS (synthesis, floorplan, power grid, placement with scan, clock tree, hold repair in scan shift, global and detailed routing, the timing ECO and the final stage), runs `signoff run signoff/tpc.toml` in both modes and every corner, and then the project's own checks of the final layout: `scan-shift`, `reset-sim` (a four-state Icarus simulation in which no handshake output is unknown after reset), `check-floorplan` (outline, utilization, macros, keep-outs, pin sides, routing layers, chains and the SLVT share), `clock-report` (insertion delay and skew of the registers and of the port registers, and the SRAM clock pins' spread and lead on a line of their own, per corner) and `flow-figures` (the two flow figures with their correlation tables, and the port paths of the flow's stages against sign-off). It takes about three hours on 8 cores. `make views` writes the hand-off views (GDS, abstract LEF, netlist, and the SPEF, Liberty models and standalone SDC of each corner and mode), `make views-check` reads them as a parent would and times every port path against the flat design, and `make picture` draws the layout. `make formal` runs the SBY proofs behind three of the mutant survivors, `make route-correlation` splits the global-route capacitance misses net by net, and `make clock-branches` splits the `clk_core` tree of the final layout by clock-gate branch (insertion delay at each corner, tree cells, routed wire by layer and clock power at TT) from sign-off's extraction and power table. Stages are rebuilt when the checksum of their inputs changes. `THREADS` and `CPUS` pin a run to a fixed thread count, and a run repeats exactly at the same count.
 
 The project's own checks are each seen to fail on a bad input: `make check-floorplan-bad` (a bank turned the wrong way), `make scan-shift-bad` (a broken chain), `make reset-sim-bad` (the resets never asserted), `make port-correlation-bad` (an ECO report 20 ps better than sign-off) and `make views-check-bad` (the fast models timed at the slow corner, and a pin moved to the wrong edge).
 
