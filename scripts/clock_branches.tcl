@@ -45,23 +45,7 @@ foreach lib $libs($corner) {
 }
 read_db $database
 
-# The tree builder escapes the slash in the names it makes from a net of
-# the output stage (clknet_leaf_0_u_output\/pipe_clk). Sign-off extracts
-# its own export of the layout, where those names are plain. With the names
-# of 6_final.odb, 106 clock nets of the stage's two branches got no
-# parasitics from sign-off's SPEF on R18, and their registers were clocked
-# 27 to 28 ps early at SS. The names are made plain in memory first.
-foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
-    if {[string first "\\/" [$object getName]] >= 0} {
-        $object rename [string map {\\/ /} [$object getName]]
-    }
-}
-
-# Sign-off writes the flat layout's SPEF with the divider |, because its
-# names hold slashes, so the reader must take the file's divider.
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
-sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
