@@ -1,7 +1,7 @@
 R18: release 1.0.1, the views of release 1.0 rebuilt with the clock root fixed
 ==============================================================================
 
-Release 1.0 (commit 54229f1, run R17) signs off, but its hand-off views missed the project's parent-view check in scan shift at the slow corner, where 42 ring and scan port paths sat 10.9 to 13.3 ps from the flat timing against the check's 10 ps. Commit b111c96 fixed the cause in flow/tpc/views.tcl after that run. R18 builds commit 4254215, which holds that fix and otherwise the flow of release 1.0, on the frozen RTL (b544ec8). Nothing in it may move the layout, so the first question is whether R18 gives R17's layout, and the second whether its views pass.
+Release 1.0 (commit 54229f1, run R17) passes the sign-off command, but its hand-off views missed the project's parent-view check in scan shift at the slow corner, where 42 ring and scan port paths sat 10.9 to 13.3 ps from the flat timing against the check's 10 ps. Commit b111c96 fixed the cause in flow/tpc/views.tcl after that run. R18 builds commit 4254215, which holds that fix and otherwise the flow of release 1.0, on the frozen RTL (b544ec8). Nothing in it may move the layout, so the first question is whether R18 gives R17's layout, and the second whether its views pass.
 
 What was run
 ------------
@@ -16,7 +16,7 @@ R18 is one clean checkout of commit 4254215 with its build folder under /var/cac
    make views-check-bad THREADS=8 CPUS=0-7                       10:09, 4 seconds
    signoff run signoff/tpc.toml --release --out build/signoff_release   10:09 to 10:37, 28 minutes
 
-Other work shared the machine on cores 8 to 14 while it ran (CI of commit 3f79706 and the sessions of the R18 diagnosis record), one or two threads each, and never wrote into R18's build folder.
+Other work shared the machine on cores 8 to 14 while it ran, and none of it wrote into R18's build folder: two CI runs at 8 threads (commits 3f79706 and b1d4374, both passed) and the sessions of the R18 diagnosis record at one or two threads each.
 
 The layout is R17's
 -------------------
@@ -104,7 +104,7 @@ Release bars
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS tpc: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Nothing failed, so there was no item to match to signoff/pending. The four checks that did not apply are those of the sign-off run above: the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened block, and no fault is listed. The record check, which ``--record`` leaves out, compared R18's measurements with the 14 figures in runs/signoff.csv and found every one within its tolerance. Every other check gave the sign-off run's figures. The run read the pending list of commit 4254215, which held the project's own rows flow_capacitance and views_check. The command judges neither of them, and the verdict does not mention them.
+Nothing failed, so there was no item to match to signoff/pending. The four checks that did not apply are those of the sign-off run above: the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened block, and no fault is listed. The record check, which ``--record`` leaves out, compared R18's measurements with the 14 figures in runs/signoff.csv and found every one within its tolerance. Of the 88 figures that the two runs' reports hold, only the RTL simulation's run time differs (15.5 s and 14.9 s). The run read the pending list of commit 4254215, which held the project's own rows flow_capacitance and views_check, and its verdict names neither of them.
 
 Changes after the release commit
 --------------------------------

@@ -46,7 +46,7 @@ The diagnosis of R18's databases (run record "R18 diagnosis") found these weakne
 - 72% of the 4,167 hold buffers sit on scan hops between chain neighbours.
 - The tree stage leaves a chain of 14 BUFx12 ahead of the ring clock mux that clocks nothing (0.11 mW).
 - Bank b0 is clocked 43 ps after its partner b1.
-- Each lane is placed in two clusters, which costs 16 to 52 ps on the 39 paths between them.
+- Each lane is placed in two clusters joined by 39 nets, and the paths across them keep 16 to 52 ps less than a lane in one piece would (an estimate).
 - The shift stage still reads its constraints with the scan enable held, because its search with the enable free loops on a reference register picked before the parasitics.
 
 Commits after 4254215 change no stage's commands. They move the port groups of the stage reports into the block's set-up, write the filler placement once for the route and ECO stages, split the clock report's SRAM pins from the registers, and add the diagnosis scripts of the R18 diagnosis record. On R18's databases the new port report and filler placement gave byte-identical results, but no full build of those commits has been run.
