@@ -109,7 +109,7 @@ Nothing failed, so there was no item to match to signoff/pending. The four check
 Changes after the release commit
 --------------------------------
 
-Commit 3f79706 and the commits after it leave every stage's commands as they were and were not built in full. They were tried on R18's databases instead:
+Commit 3f79706 and the commits after it leave every stage's commands as they were. They were first tried on R18's databases, item by item:
 
 * The port path report takes its interfaces from ``port_groups`` in flow/tpc/setup.tcl, so flow/lib names no tpc port, and it tells inputs from outputs by the port's direction. On R18's 4_cts.odb, read as the tree stage reads it, the new report was byte for byte the stage's own 4_cts.ports.rpt.
 * The filler placement is one proc, ``place_fillers`` in flow/lib/kit.tcl, for the route and ECO stages. Run on R18's 5_2_route.odb it gave a DEF identical to that of R18's 5_route.odb.
@@ -118,3 +118,4 @@ Commit 3f79706 and the commits after it leave every stage's commands as they wer
 
 The 201 "used but has no driver" warnings of synthesis were traced on R18's netlist (R18 diagnosis, Synthesis warnings on the store's read muxes). They mark the missing fourth entry of the store's three-entry set arrays, which no used read can select, and synthesis reads entry 2 there. The RTL stays as it is.
 
+Run R19 then built commit 29439c2, which holds all of these, from a clean checkout through the final stage (``make finish THREADS=8 CPUS=0-7``, 10:48 to 12:45 UTC). Its 6_final.odb is byte for byte R18's, and so are 3_1_global, 3_place, 4_cts, 4_2_shift, 5_2_route, 5_route and 5_eco. Its final DEF has R18's SHA-1 (0dc4d16b245e2ae8d210fd201ff3199247f04b4f). Only 5_1_grt.odb differs, in 543 bytes, while every report of that stage is identical and the detailed route read from it is byte for byte R18's. R19 ran neither sign-off nor the views.

@@ -47,6 +47,7 @@ R17   b544ec8  global route      -11.3       -0.03      +2.6       0         n/a
 R17   b544ec8  timing ECO        +10.1       0          +6.1       0         0     97,692   12,427        hold buffers with incremental route, shift hold +4.4 ps
 R17   b544ec8  sign-off          +10.1       0          +4.4       0         0     97,692   12,437        SIGNOFF PASS in one clean run; release 1.0
 R18   b544ec8  sign-off          +10.1       0          +4.4       0         0     97,692   12,437        clean run of commit 4254215, every stage as R17; views pass; release 1.0.1
+R19   b544ec8  final             +10.1       0          +6.1       0         0     97,692   12,427        clean run of commit 29439c2 to the final stage; 6_final.odb byte for byte R18's
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
 Records: r01_r03_adders.rst, r04_prefix_carries.rst, r05_r06_depth.rst, r07_r08_repair.rst, r09_first_route.rst, r10_first_signoff.rst, r11_shift_clock.rst, r12_shift_repair.rst, r13_signoff.rst, r13_capacitance.rst, r13_hold_buffers.rst, r14_clean.rst, r15_closure.rst, r16_r17_hold_eco.rst, r18_release.rst, r18_diagnosis.rst.

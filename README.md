@@ -49,7 +49,7 @@ The diagnosis of R18's databases (run record "R18 diagnosis") found these weakne
 - Each lane is placed in two clusters joined by 39 nets, and the paths across them keep 16 to 52 ps less than a lane in one piece would (an estimate).
 - The shift stage still reads its constraints with the scan enable held, because its search with the enable free loops on a reference register picked before the parasitics.
 
-Commits after 4254215 change no stage's commands. They move the port groups of the stage reports into the block's set-up, write the filler placement once for the route and ECO stages, split the clock report's SRAM pins from the registers, and add the diagnosis scripts of the R18 diagnosis record. On R18's databases the new port report and filler placement gave byte-identical results, but no full build of those commits has been run.
+Commits after 4254215 change no stage's commands. They move the port groups of the stage reports into the block's set-up, write the filler placement once for the route and ECO stages, split the clock report's SRAM pins from the registers, and add the diagnosis scripts of the R18 diagnosis record. Run R19, a clean build of commit 29439c2 through the final stage, gave R18's final database byte for byte. Sign-off and the views were not run on it.
 
 RTL freeze: the RTL is frozen at commit b544ec8, from which R10 to R18 were built. Later RTL changes need a reason from a report, a review or a failing test.
 
