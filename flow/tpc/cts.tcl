@@ -72,6 +72,76 @@ proc distance {inst x y} {
     return [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
 }
 
+# Registers on branch nets
+# The builder can hang a lone register on the net of a buffer that also
+# drives leaf buffers. In run R21 one bank read register sat 111 um from
+# such a buffer, at the far end of its net, with 88 ps of clock slew at TT
+# where sign-off allows 60. Each such register is moved to the nearest leaf
+# of its own branch, and the leaf rounds below then balance it.
+proc branch_roots {clock_net} {
+    set roots [list $clock_net]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+            lappend roots $output
+        }
+    }
+    return $roots
+}
+
+proc tree_load {iterm} {
+    return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc register_load {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$iterm getIoType] eq "INPUT" && ![$master isBlock] \
+        && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]}]
+}
+
+set moved 0
+foreach root [branch_roots [[$block findBTerm clk_core] getNet]] {
+    set leaves {}
+    set mixed {}
+    foreach net [tree_nets $root] {
+        set buffers 0
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            incr buffers [tree_load $iterm]
+            incr registers [register_load $iterm]
+        }
+        if {$registers && !$buffers && [tree_buffer_driving $net] ne "NULL"} {
+            lappend leaves $net
+        } elseif {$registers && $buffers} {
+            lappend mixed $net
+        }
+    }
+    foreach net $mixed {
+        foreach iterm [$net getITerms] {
+            if {![register_load $iterm]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set nearest NULL
+            foreach leaf $leaves {
+                set span [distance [tree_buffer_driving $leaf] $x $y]
+                if {$nearest eq "NULL" || $span < $nearest_span} {
+                    set nearest $leaf
+                    set nearest_span $span
+                }
+            }
+            if {$nearest eq "NULL"} continue
+            $iterm disconnect
+            $iterm connect $nearest
+            incr moved
+            puts [format "cts: %s moved from %s to %s, %.0f um from its buffer" \
+                [[$iterm getInst] getName] [$net getName] [$nearest getName] $nearest_span]
+        }
+    }
+}
+puts "cts: $moved registers moved from branch nets to leaves"
+estimate_parasitics -placement
+
 # Clock arrivals as sign-off measures them
 # The latency of a pin is midway between its early and late arrival, and
 # the mean is taken over every clk_core register, macros left out, at each
@@ -143,13 +213,32 @@ set clock_net [[$block findBTerm clk_core] getNet]
 set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set reach [expr {$margin(cts,feed_reach)}]
 
+# Nets that clock registers take no moved pin. In run R21 leaves hung on
+# other leaves, three deep behind BUFx2 delay cells, and the output stage's
+# settings branch reached sign-off 80 to 100 ps later than the placement
+# estimate had put it.
+proc register_nets {roots} {
+    set nets [dict create]
+    foreach root $roots {
+        foreach net [tree_nets $root] {
+            foreach iterm [$net getITerms] {
+                if {[register_load $iterm]} {
+                    dict set nets [$net getName] 1
+                    break
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 # Moves a clock pin to the trunk net within reach whose arrival brings the
 # mean of the registers below the pin closest to the target at SS. Returns
 # the change, or nothing when no net does better by 2 ps. Nets named in
 # exclude are not taken, so that two leaves moved in one round cannot feed
 # each other.
 proc rebalance {pin registers target arrivals times {exclude {}}} {
-    global reach
+    global reach register_nets
     set net [$pin getNet]
     if {![dict exists $arrivals [$net getName]]} {
         return {}
@@ -179,6 +268,7 @@ proc rebalance {pin registers target arrivals times {exclude {}}} {
         set candidate_net [[ord::get_db_block] findNet $candidate]
         if {[dict exists $below $candidate]} continue
         if {[dict exists $exclude $candidate]} continue
+        if {[dict exists $register_nets $candidate]} continue
         if {[distance [tree_buffer_driving $candidate_net] $x $y] > $reach} continue
         set error [expr {abs($arrival + $offset - $target)}]
         if {$error < $best_error} {
@@ -214,6 +304,7 @@ sta::worst_slack_cmd max
 lassign [register_arrivals] times means
 set target [dict get $means slow]
 set arrivals [trunk_arrivals $clock_net]
+set register_nets [register_nets [branch_roots $clock_net]]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set pin [$gate findITerm CLK]
