@@ -68,7 +68,7 @@ J2   high     A chain ordered from later to earlier clock arrival puts its     N
               mean at R18's arrivals, past sign-off's 45.45 ps. The skews
               along a chain add up to its first arrival less its last, so
               the gain is nil.
-J3   medium   A skew target with the deliberate offsets left out is not        The target is the clock report's register spread at SS over     clock report of the release run
+J3   medium   A skew target with the deliberate offsets left out is not        The target is the clock report's register spread at SS over      clock report of the release run
               measured like R18's 131.4 ps. Declaring the gated branches as    every register. SRAM pins stay on their own line. Every planned
               offsets alone brings R18 to 110.6 ps.                            offset must fit inside the target.
 J4   medium   Release 1.0.1 was called signed off on SIGNOFF PASS alone,       Both flow figures are named in the done-when, the global-route   flow figures of the release run
@@ -105,3 +105,28 @@ C3   low      "Each gate's enable is ORed with its unit's reset" now reads as  T
 Two reported faults did not hold. The first claimed that the tables get no clock during the fill, because the generator's gate is closed while no pass runs. The gate's enable includes the loader's write enable (``fill_we``), so the gate is open for every write of the fill, and the bench's reset runs (``test=resets``, ``test=reset_core``) check symbols transformed after a core reset with the tables filled again. The second claimed that a table accessed in 78% of the cycles draws 2.3 mW against 1.5 mW in the IR target. The analysis counts each macro's Liberty power plus the stated 1.5 mW (case R9), so gating lowers the Liberty part and the drop with it.
 
 The reviewer recomputed and found to hold the port window (25.45 ps left after the tree's 20 ps), the register spread (70 ps at the tree plus 20 ps for routing and extraction), the gap between the writers of sets C and A (19.6 ps), the setup and hold of the SRAM gate enables, the bank input and output budgets with a 40 ps lead, the 16-cycle read-to-write budget, scan shift with the new gates, and the saving of 7.3 to 11.2 mW with both edges charged.
+
+Balance steps after run R21
+---------------------------
+
+After run R21 the tree stage's balance steps changed: a register that the builder hangs on a net of leaf buffers moves to the nearest leaf of its branch, a late leaf with no earlier net nearby moves with its parent, moved pins take no net that clocks registers, and the delay step measures from the 99.5th percentile. The changed plan was reviewed by one reviewer who had only the requirements and the plan.
+
+==== ======== ================================================================ ================================================================ ==============================================
+Id   Severity Failing case                                                     Fix                                                              Covered by
+==== ======== ================================================================ ================================================================ ==============================================
+C4   high     The plan lets a late leaf, its parent or a unit gate take any    No change to the flow. The tree stage already takes candidates   sign-off equivalence and RTL checks of run R22
+              nearby net that clocks no register. A lane leaf under the notch  for a leaf or parent only from the nets below its own branch's
+              could take the ungated trunk, and its registers would no longer  root (the trunk stops at every gate), and a unit gate only from
+              hold while the lane's gate is closed.                            the ungated trunk. The plan now says so.
+C5   medium   Nothing fails the tree stage when a late group stays outside the No stage failure, because the tree's estimate is not sign-off's.  clock report of run R22
+              window. A group under 0.5% of the registers falls above the      The stage prints the spread at both corners, and the clock
+              99.5th percentile, so the delay step ignores it, and the spread  report fails the build over 90 ps.
+              can reach 105 ps after routing.
+C6   medium   The register move has no distance limit and the stage checks no  Not changed in run R22. On R21's placement the two registers     sign-off clocks check (every clock pin within
+              clock slew, so a register far from every leaf of its branch      moved landed 5 and 9 um from their new leaf buffers. A slew      60 ps at TT) of run R22
+              would keep a long wire and its slew.                             report on the tree stage's clock pins is left open.
+==== ======== ================================================================ ================================================================ ==============================================
+
+One reported fault did not hold: that a leaf round taken back repeats the same moves in every later round. The stage stops at the first round taken back.
+
+The reviewer recomputed the port window (25.45 ps left after the tree's 20 ps) and the register budget (70 ps at the tree and 20 ps for routing and extraction) and found them to hold, provided the tree's arrivals are read as sign-off's clock report reads them. The tree stage takes each register midway between its early and late arrival, as sign-off's port check does, while the clock report takes the late arrival with the 5% derate, so a spread of 70 ps at the tree reads about 3.5 ps wider in the report.

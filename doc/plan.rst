@@ -198,7 +198,7 @@ Clock tree and scan
 
 The ``clk_core`` tree starts at its pin on the south edge, below the inner corner of the L. The tree builder makes its trunk and branches with BUFx4 to BUFx12 and clusters the sinks, estimated on M5 and routed on M4 to M7. Each unit's clock gate drives a subtree of its own. The builder puts in no dummy loads, which drew 1.71 mW of run R18's 12.19 mW of tree power, because the balance steps below even out the leaves. Two kinds of clock pin wait until the tree is built, because the builder would give them trees of their own or pad them with delay buffers. These are the clock inputs of the eight SRAM gates and the ``clk_core`` input of ``tpc_clock_mux``. On the tree, that mux input got a chain of 14 BUFx12 in R18, and the chain clocked nothing once the mux had been moved up the tree. The ``ring_clk`` tree starts behind the mux.
 
-Every ``clk_core`` register must be clocked within 90 ps of every other at SS, as the clock report measures it on the extracted layout (late arrival, SRAM pins on their own line). Run R18 spread its registers over 131.4 ps, mostly because the store's read registers in the bank channels came last and the twiddle generators' branches first. The tree stage works on placement estimates and keeps every leaf within 35 ps of the register mean at SS, which leaves 20 ps for routing and extraction. It does this in three steps. First, each unit gate is moved to the trunk net nearby whose arrival brings the mean of its branch onto the mean of all registers. Second, each leaf with a register more than 35 ps from the mean is moved the same way, for up to four rounds, and a round that widens the spread is taken back. The nets taken in these two steps must lie within 50 um of the pin that they drive, so that no long unbuffered clock wire is made. Moving a late leaf one level up the tree instead hung it on a distant net and made that net's other leaves late. The latest leaves sit in the channel of set A, about 125 um from the net that feeds them, and no net near them arrives earlier, so third, every leaf more than 70 ps before the latest register gets a BUFx2 ahead of its buffer, for up to three rounds. On the placement of run R20 that took 337 buffers. Fourth, the port registers are balanced as described below. In R18 a bank's clock buffer was fed from the tree's second level over about 260 um, and the global-route estimate clocked that bank 53 ps later than extraction did.
+Every ``clk_core`` register must be clocked within 90 ps of every other at SS, as the clock report measures it on the extracted layout (late arrival, SRAM pins on their own line). Run R18 spread its registers over 131.4 ps, mostly because the store's read registers in the bank channels came last and the twiddle generators' branches first. The tree stage works on placement estimates and keeps every leaf within 35 ps of the register mean at SS, which leaves 20 ps for routing and extraction. Before these steps, a register that the builder has hung on a net of leaf buffers is moved to the nearest leaf of its branch. In run R21 one bank read register sat at the far end of such a net, 111 um from its buffer, with 88 ps of clock slew at TT against sign-off's 60 ps. The balance then takes three steps. First, each unit gate is moved to the trunk net nearby whose arrival brings the mean of its branch onto the mean of all registers. Second, each leaf with a register more than 35 ps from the mean is moved the same way, for up to four rounds, and a round that widens the spread is taken back. A late leaf that finds no earlier net near it moves with its parent buffer. The nets taken in these two steps must lie within 50 um of the pin that they drive, so that no long unbuffered clock wire is made, and must clock no register themselves. A leaf or parent takes only nets below its own branch's root, and a unit gate only nets of the ungated trunk, so that every register keeps the gate that the RTL gives it. In R21 leaves were hung on other leaves, up to three deep behind BUFx2 cells, and the output stage's settings branch came out 80 to 100 ps later in extraction than on the placement estimate, while every other register lay within 49.7 ps. Third, every leaf more than 70 ps before the latest registers gets a BUFx2 ahead of its buffer, for up to three rounds. The latest registers are taken at the 99.5th percentile, because in R21 one late group made the step delay 1,053 leaves. Fourth, the port registers are balanced as described below. In R18 a bank's clock buffer was fed from the tree's second level over about 260 um, and the global-route estimate clocked that bank 53 ps later than extraction did.
 
 The offsets in the table are deliberate. Everything else is planned to sit on the register mean. The lanes, which up to R18 were delayed by three BUFx2 ahead of their gates, now sit on the mean like the other gated branches.
 
