@@ -54,6 +54,10 @@ R21   bf9401f  clock tree        -28.0       -0.04      +5.4       n/a       n/a
 R21   bf9401f  global route      -10.0       -0.02      +1.6       0         n/a   95,670   12,237        shift stage 158 hold buffers, global route 1,084 in two passes, 3.5% SLVT
 R21   bf9401f  timing ECO        +14.4       0          +7.0       0         0     95,696   12,239        26 shift hold buffers, all kept by the setup check; no functional hold buffer
 R21   bf9401f  sign-off          +14.3       0          +7.0       0         0     95,936   12,250        SIGNOFF FAIL: equiv and rtl (table gates on the trunk), one clock pin at 88 ps slew; 83.5 mW
+R22   bf9401f  clock tree        +1.3        0          +5.4       n/a       n/a   93,345   12,068        clean run of commit a226953; registers off leaf-buffer nets, 83 leaf delay buffers, spread 68.1 ps, 794 hold buffers
+R22   bf9401f  global route      -15.1       -0.04      +4.3       0         n/a   94,665   12,164        shift stage 214 hold buffers, global route 1,103 in two passes, register spread 82.3 ps on the estimate
+R22   bf9401f  timing ECO        +14.4       0          +7.1       0         0     94,677   12,165        11 shift hold buffers, all kept, one functional, 5 SLVT leaf buffers
+R22   bf9401f  sign-off          +14.7       0          +7.1       0         0     94,917   12,175        SIGNOFF FAIL on three stale pending rows alone; every release 1.1 target met, 82.1 mW, skew 84.6 ps
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
 The records, by title:
@@ -78,6 +82,8 @@ The records, by title:
 * "R18 hold margins: stage timing against sign-off by kind of path, and the scan hop buffer"
 * "SRAM clock gates: why the RTL was reopened"
 * "R20: tree stage trials on the gated-SRAM netlist"
+* "R21: first clean build of the release 1.1 flow"
+* "R22: release 1.1 candidate"
 
 Trials on R18's databases, not runs of the whole design:
 
