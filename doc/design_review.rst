@@ -53,7 +53,7 @@ Two budgets were recomputed and hold without margin. The radix-5 read-to-write l
 Release 1.1 job
 ---------------
 
-The job that reworked the clock tree, the hold repair and the power was reviewed before it started by one reviewer who had the requirements, the job and the records of run R18. The faults below were checked against R18's figures and fixed in the job.
+The job that reworked the clock tree, the hold repair and the power was reviewed before it started by one reviewer who had the requirements, the job and the records of run R18. The faults below were checked against R18's figures and fixed in the job. The release run that covers them is R23, the build of release 1.1, whose record holds each figure named.
 
 ==== ======== ================================================================ ================================================================ ==============================================
 Id   Severity Failing case                                                     Fix                                                              Covered by

@@ -58,6 +58,7 @@ R22   bf9401f  clock tree        +1.3        0          +5.4       n/a       n/a
 R22   bf9401f  global route      -15.1       -0.04      +4.3       0         n/a   94,665   12,164        shift stage 214 hold buffers, global route 1,103 in two passes, register spread 82.3 ps on the estimate
 R22   bf9401f  timing ECO        +14.4       0          +7.1       0         0     94,677   12,165        11 shift hold buffers, all kept, one functional, 5 SLVT leaf buffers
 R22   bf9401f  sign-off          +14.7       0          +7.1       0         0     94,917   12,175        SIGNOFF FAIL on three stale pending rows alone; every release 1.1 target met, 82.1 mW, skew 84.6 ps
+R23   bf9401f  sign-off          +14.7       0          +7.1       0         0     94,917   12,175        clean run of commit 698c844, every stage and figure as R22: SIGNOFF PASS; release 1.1
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
 The records, by title:
@@ -84,6 +85,7 @@ The records, by title:
 * "R20: tree stage trials on the gated-SRAM netlist"
 * "R21: first clean build of the release 1.1 flow"
 * "R22: release 1.1 candidate"
+* "R23: release 1.1"
 
 Trials on R18's databases, not runs of the whole design:
 
