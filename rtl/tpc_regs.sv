@@ -1,11 +1,13 @@
 // Register file and its clock crossings. The ring side keeps the gains and
 // sends all four, with the clear bits, to the core in a four-phase transfer
-// from settings_hold, and writes that arrive during a transfer are merged into
-// one more. The core keeps status and counters and copies a snapshot of all of
-// them to the ring side through status_hold, in a four-phase transfer that
-// repeats continuously. Only the request, acknowledge and settings-wanted bits
-// cross, each through tpc_sync, and held data is taken only under a
-// synchronized request.
+// from settings_hold. Writes that arrive during a transfer are merged into one
+// more, and a ring reset leaves one pending too, so the core ends up with the
+// values that the ring side holds whatever it took before that reset. The core
+// keeps status and counters and copies a snapshot of all of them to the ring
+// side through status_hold, in a four-phase transfer that repeats
+// continuously. Only the request, acknowledge and settings-wanted bits cross,
+// each through tpc_sync, and held data is taken only under a synchronized
+// request.
 
 module tpc_regs
   import tpc_pkg::*;
@@ -155,7 +157,7 @@ module tpc_regs
     if (rst_ring) begin
       ring_gain <= {CARRIERS{GAIN_RESET}};
       clear_request <= '0;
-      settings_pending <= 1'b0;
+      settings_pending <= 1'b1;
       settings_phase <= SETTINGS_IDLE;
       settings_req <= 1'b0;
     end else begin
