@@ -166,7 +166,9 @@ Clocks and resets
 
 ``clk_core`` (909 ps) clocks everything except the ring node and the ring-side registers, which run on ``ring_clk`` (10 ns). The two are asynchronous. Settings cross to the core as held data behind a four-phase request and acknowledge, and status crosses back the same way. The holding register on each side changes only while its request is low, so the receiver always captures stable data. Every crossing goes through ``tpc_sync`` (two flip-flops) and is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with the hold check cut. There are no blanket false paths.
 
-A reset of either side alone must not look like a transfer. A ring reset clears the ring's request, and the ring starts no new transfer until the core's acknowledge has returned to 0. A core reset clears the acknowledge and raises a settings-wanted level, which the ring answers with a full transfer of its current settings. ``bs_ready`` waits for that transfer and for the twiddle tables.
+A reset of either side alone must not look like a transfer, and after any reset the core must end up with what the ring-side registers hold. A ring reset clears the ring's request, returns the gains to their reset values and leaves a transfer pending, which the ring starts once the core's acknowledge has returned to 0. A core reset clears the acknowledge and raises a settings-wanted level, which the ring answers with a full transfer of its current settings. ``bs_ready`` waits for that transfer and for the twiddle tables.
+
+The pending transfer is what makes the order of the two resets free. Both synchronizers take two edges, so the logic behind the faster reset leaves it while the other side still runs. With both pins low together at their minimum lengths, the core is out of reset about 17 ns after the fall, but the ring side is reset only at its third ``ring_clk`` edge, 20 to 30 ns after the fall. In that window the ring side still runs from its power-up state and can hand the core random gains. Likewise a system that releases ``rst_core_n`` first lets the core fetch the ring side's power-up state, or gains written before a later ring reset. In each case the transfer left pending by the ring reset replaces what the core took, once the core's acknowledge has fallen.
 
 ``tpc_reset_sync`` synchronizes both the assertion and the release of each reset with two flip-flops and no asynchronous clear. An asynchronous assertion would reach ``bs_ready``, ``smp_valid`` and ``ring_out_valid`` and the clock-gate enables at any time, where it could split a transfer between the neighbour's flip-flops or cut a clock pulse short. The synchronizer's flip-flops are non-scan kit cells inside the wrapper, and test mode bypasses them. Its output gates the three port signals, and every other flip-flop takes it as a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset. Only control state is reset.
 
