@@ -33,7 +33,7 @@ Pin            Frequency    Notes
 ``rst_ring_n`` async        synchronized inside, both edges, at least 4 ``ring_clk`` cycles low
 ============== ============ =====================================================================
 
-Both clocks must run while a reset is low. After ``rst_ring_n`` rises the ring must be quiet through this node for 4 ``ring_clk`` cycles. The interface specification (Resets) gives the rest. On R23 the four-state reset simulation of the final netlist (``make reset-sim``) held both resets for exactly these lengths and found ``bs_ready``, ``smp_valid`` and ``ring_out_valid`` known at all 420 samples.
+Both clocks must run while a reset is low. After ``rst_ring_n`` rises the ring must be quiet through this node for 4 ``ring_clk`` cycles. The interface specification (Resets) gives the rest. On R23 the four-state reset simulation of the final netlist (``make reset-sim``) held both resets low together for 32.1 ns, until 0.1 ns after the fourth ``ring_clk`` edge (four ``ring_clk`` edges and 36 ``clk_core`` edges), and found ``bs_ready``, ``smp_valid`` and ``ring_out_valid`` known at all 420 samples.
 
 Clock tree
 ----------
@@ -71,7 +71,7 @@ Interface                       Clock      Budget (each way)  Side
 ``scan_*``, ``test_mode``       clk_core   4.0 ns in shift    south edge
 =============================== ========== ================== ============================
 
-Inputs are characterized with a BUFx2_ASAP7_75t_L driver and outputs with a 5 fF load, and every port has a buffer next to its pin. In functional mode ``test_mode`` and ``scan_en`` must be tied low. The scan ports are then idle and are timed like the bit stream (455 ps), and ``scan_out`` shows the last flip-flop of each chain.
+Inputs are characterized with a BUFx2_ASAP7_75t_L driver and outputs with a 5 fF load, and every port has a buffer next to its pin. In functional mode ``test_mode`` and ``scan_en`` must be tied low. The scan ports are then idle and are timed like the bit stream (455 ps), ``scan_in`` is ignored while ``scan_en`` is 0, and ``scan_out`` shows the last flip-flop of each chain.
 
 The committed SDC finds the mean with sign-off's helper, which names the register whose latency lies nearest to it as the ``-reference_pin`` of every port delay. The reference therefore changes with the corner and the mode. The standalone SDC views of ``make views`` carry the resolved numbers, so a parent needs neither the helper nor the reference register (see Timing views). Sign-off chose these references on R23 (latency in ps):
 

@@ -69,7 +69,7 @@ Scrambling uses the Gold sequence of TS 38.211 section 5.2.1 started at c_init, 
 Descriptor errors
 ~~~~~~~~~~~~~~~~~
 
-A symbol is dropped when its size is not a legal size, its modulation is above 4, its port count is not 2 or 4, its TPMI is above 5 (two ports) or above 27 (four ports), or ``bs_last`` is missing on the final payload word or arrives earlier, including on a descriptor word. A dropped symbol produces no output, sets the sticky ``desc_error`` status bit and counts in ``DROP_COUNT``. After an illegal field the block discards the symbol's payload up to and including its word with ``bs_last``, because the length it would check is not known. After an early ``bs_last``, on a payload word or on a descriptor word, the next word starts a new descriptor. When ``bs_last`` is missing on the final payload word, the block discards words up to and including the next word with ``bs_last``, and the word after it starts a descriptor. A symbol swallowed by that discard is not counted again, so each such case counts one drop. Symbols before and after a dropped one are unaffected.
+A symbol is dropped when its size is not a legal size, its modulation is above 4, its port count is not 2 or 4, its TPMI is above 5 (two ports) or above 27 (four ports), or ``bs_last`` is missing on the final payload word or arrives earlier, including on a descriptor word. A dropped symbol produces no output, sets the sticky ``desc_error`` status bit and counts in ``DROP_COUNT``. A drop counts when the word that decides it leaves the input buffer, which can be later than its transfer while the block is full. After an illegal field the block discards the symbol's payload up to and including its word with ``bs_last``, because the length it would check is not known. After an early ``bs_last``, on a payload word or on a descriptor word, the next word starts a new descriptor. When ``bs_last`` is missing on the final payload word, the block discards words up to and including the next word with ``bs_last``, and the word after it starts a descriptor. A symbol swallowed by that discard is not counted again, so each such case counts one drop. Symbols before and after a dropped one are unaffected.
 
 Samples
 -------
@@ -87,14 +87,14 @@ Bits of smp_data   Content
 
 Ports 2 and 3 are zero when the symbol uses two ports. Symbols leave in the order in which they were accepted. ``smp_last`` is 1 on beat M / 2 - 1, and ``smp_tag`` carries the descriptor's tag on every beat of the symbol.
 
-The sample of port p is w_p x y_k, where y_k is the DFT of TS 38.211 section 6.3.1.4 with its 1/sqrt(M), times the carrier's gain, and w_p is the weight of TS 38.211 section 6.3.1.5 for single-layer transmission with transform precoding enabled (Tables 6.3.1.5-1 and 6.3.1.5-2). The exact arithmetic, including rounding and saturation to +-32767, is that of the reference model. A saturated I or Q part counts once per sample in ``SAT_COUNT`` and sets ``saturation``.
+The sample of port p is w_p x y_k, where y_k is the DFT of TS 38.211 section 6.3.1.4 with its 1/sqrt(M), times the carrier's gain, and w_p is the weight of TS 38.211 section 6.3.1.5 for single-layer transmission with transform precoding enabled (Tables 6.3.1.5-1 and 6.3.1.5-2). The exact arithmetic, including rounding and saturation to +-32767, is that of the reference model. A saturated I or Q part counts once per sample in ``SAT_COUNT`` and sets ``saturation``. A saturated part counts when its beat is taken.
 
 The gain of a symbol is the ``GAIN`` register of carrier tag[1:0] as applied in the core in the cycle in which the symbol's first descriptor word is accepted at the port. A later change, even one that reaches the core while the symbol is still being transformed, applies only from the next accepted descriptor.
 
 Throughput
 ~~~~~~~~~~
 
-A 3,240-point symbol takes at most 12,000 cycles of ``clk_core`` in steady state, with back-to-back symbols offered and ``smp_ready`` held high. The loading of the next symbol and the draining of the previous one overlap the transform. The block maps one constellation point per cycle, so it takes payload words at up to one per cycle into a short buffer and on average at the rate of the mapper (one word per 16 cycles at QPSK, one per 4 at 256QAM).
+A 3,240-point symbol takes at most 12,000 cycles of ``clk_core`` in steady state, with back-to-back symbols offered and ``smp_ready`` held high. The loading of the next symbol and the draining of the previous one overlap the transform. The block maps one constellation point per cycle, so it takes payload words at up to one per cycle into a short buffer and on average at the rate of the mapper (one word per 16 cycles at QPSK, one per 4 at 256QAM). On an idle block the scrambler first jumps to the symbol's offset, so the last payload word of a symbol is accepted at most 45 cycles later than one point per cycle from its first descriptor word would give.
 
 Register ring
 -------------

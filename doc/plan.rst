@@ -28,7 +28,7 @@ wrappers            ``tpc_clock_gate``, ``tpc_clock_mux``,    the only places wh
 Scrambler
 ---------
 
-The scrambler needs the Gold sequence from step n = 1600 + offset, where the offset reaches 2^20. For each of the two length-31 sequences we compute r(x) = x^n mod p(x) by square and multiply, most significant bit of n first, one bit per cycle. The register state after n steps is then the sum of r_k times the state after k steps, which a 31-cycle serial pass accumulates while the sequence register steps from its initial value. The jump takes about 55 cycles and runs while the previous symbol's payload is still mapped, so it costs no throughput. After the jump, 32 sequence bits are produced per step.
+The scrambler needs the Gold sequence from step n = 1600 + offset, where the offset reaches 2^20. For each of the two length-31 sequences we compute r(x) = x^n mod p(x) by square and multiply, most significant bit of n first, one bit per cycle. The register state after n steps is then the sum of r_k times the state after k steps, which a 31-cycle serial pass accumulates while the sequence register steps from its initial value. The jump takes about 55 cycles and runs while the previous symbol's payload is still mapped, so it costs no throughput wherever that payload takes longer to map than the jump takes. Only 12-point symbols are shorter (see Throughput). After the jump, 32 sequence bits are produced per step.
 
 A placeholder x gives 1 and a placeholder y repeats the previous scrambled bit. The y rule makes bit i depend on bit i - 1 inside one 32-bit step, which is a short chain of muxes.
 
@@ -71,7 +71,7 @@ start of the first pass                      at most 20
 steady-state symbol interval                 at most 11,415 of 12,000
 ============================================ ================
 
-The largest pass count is eight, at 2,916 points, which takes 8 x 1,458 + 62 + 20 = 11,746 cycles at most. Draining (1,620 cycles) and loading (3,240) overlap the passes in the third set. The testbench measures the interval of back-to-back 3,240-point symbols and prints it as ``FIGURE symbol_cycles N``.
+The largest pass count is eight, at 2,916 points, which takes 8 x 1,458 + 62 + 20 = 11,746 cycles at most. With two lanes every other size meets the same arithmetic, except 12 points. There the pass arithmetic gives 3 x 6 + 17 + 20 = 55 cycles, but the scrambler's jump for the next symbol outlasts the mapping of 12 points, and back-to-back 12-point symbols take up to 61 cycles each. Draining (1,620 cycles) and loading (3,240) overlap the passes in the third set. The testbench measures the interval of back-to-back 3,240-point symbols and prints it as ``FIGURE symbol_cycles N``.
 
 Butterfly pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -159,7 +159,7 @@ The generator's latency is five cycles: an index loaded into its input register 
 Output stage
 ------------
 
-The final value v of a sample is scaled by 2^X, where X is the sum of the block shifts less the exponent of 1/sqrt(M). When a symbol starts, the output stage forms its scale S = round(G x K / 2^16), with G the symbol's 16-bit gain and K = round(2^17 / sqrt(2)) for two ports or 2^16 for four (the codebook's common factor), so S has 17 bits. Each I and Q part is then v x S shifted right by 17 - X with rounding, held within +-32,767 and counted when it saturates. The precoder applies each port's weight of 0, +-1 or +-j by sign and swap. X is small (1 to 6 for every size with random and with constant inputs in the model), so the shift is at least 11, and the product v x S has at most 36 bits. The exponent is carried as 6 bits, and the stage is exact for any X up to 17. A larger X, which no input can produce, is treated as 17.
+The final value v of a sample is scaled by 2^X, where X is the sum of the block shifts less the exponent of 1/sqrt(M). When a symbol starts, the output stage forms its scale S = round(G x K / 2^16), with G the symbol's 16-bit gain and K = round(2^17 / sqrt(2)) for two ports or 2^16 for four (the codebook's common factor), so S has 17 bits. Each I and Q part is then v x S shifted right by 17 - X with rounding, held within +-32,767 and counted when it saturates. The precoder applies each port's weight of 0, +-1 or +-j by sign and swap. X lies between -2 (every point at the smallest 256QAM level) and 6 (constant input) in the model over all 53 sizes, so the shift is 11 to 19, and the product v x S has at most 36 bits. The exponent is carried as 6 bits, and the stage is exact for any X up to 17. A larger X, which no input can produce, is treated as 17.
 
 Clocks and resets
 -----------------

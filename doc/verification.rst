@@ -68,7 +68,7 @@ lane gate without reset term   tpc_clock_gate.sv line 15, lane 1. Tasks ``window
 Own checks
 ----------
 
-``make scan-shift`` simulates shift through all eight chains of a netlist in Icarus and requires every chain to flush random bits after exactly its length. ``make scan-shift-bad`` shows it rejecting a netlist with one scan input tied low. ``make reset-sim`` starts the final netlist with every flip-flop and memory word unknown, holds both resets for their minimum lengths and requires ``bs_ready``, ``smp_valid`` and ``ring_out_valid`` to be known at every edge from the third after release, and ``make reset-sim-bad`` shows it failing when the resets are never asserted. Only the handshake outputs are held to this, because the data outputs are qualified by them. ``make check-floorplan`` holds a placed or routed database to the floorplan, scan and SLVT targets, and ``make check-floorplan-bad`` shows it rejecting a database with one bank rotated. The ECO keeps a shift hold buffer only where the functional setup through it keeps the ECO's margin, and ``make eco-shift-setup-bad`` shows that check removing every buffer when each must keep 10 ns.
+``make scan-shift`` simulates shift through all eight chains of a netlist in Icarus and requires every chain to flush random bits after exactly its length. ``make scan-shift-bad`` shows it rejecting a netlist with one scan input tied low. ``make reset-sim`` starts the final netlist with every flip-flop and memory word unknown, holds both resets low together for 32.1 ns, until 0.1 ns after the fourth ``ring_clk`` edge (four ``ring_clk`` edges and 36 ``clk_core`` edges), and requires ``bs_ready``, ``smp_valid`` and ``ring_out_valid`` to be known at every edge from the third after release, and ``make reset-sim-bad`` shows it failing when the resets are never asserted. Only the handshake outputs are held to this, because the data outputs are qualified by them. ``make check-floorplan`` holds a placed or routed database to the floorplan, scan and SLVT targets, and ``make check-floorplan-bad`` shows it rejecting a database with one bank rotated. The ECO keeps a shift hold buffer only where the functional setup through it keeps the ECO's margin, and ``make eco-shift-setup-bad`` shows that check removing every buffer when each must keep 10 ns.
 
 ``make formal`` runs the engine proofs of tests/formal in SBY, in about a minute on three CPUs. Tasks ``window``, ``peak`` and ``parity_reset`` pass on abc pdr. The variants ``xf_ready_bad``, ``group_start_bad``, ``window_bad``, ``peak_bad`` and ``parity_short_reset`` must fail and do, each within 52 cycles on abc bmc3. They give no trace, because the witness conversion of abc fails on this harness. ``make formal-open`` runs ``xf_ready`` and ``group_start`` with an hour's limit each. Neither has given a verdict so far (see the table above).
 

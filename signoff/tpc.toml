@@ -66,7 +66,7 @@ reason = "a TPMI above 5 for two ports or above 27 for four is dropped at the in
 [[coverage.exclude]]
 module = "tpc_output"
 text = ["shift_full < 0 ? 6'd0", "shift_full > 8'(MAX_SHIFT)", "if (shift_clamped == 6'd0) begin"]
-reason = "the exponent stays between -5 and 6 in the model over all sizes with random and constant full-scale inputs, so the shift is 11 to 22"
+reason = "X stays between -2 (every point at the smallest 256QAM level) and 6 (constant input) in the model over all 53 sizes, so the shift is 11 to 19"
 
 [[coverage.exclude]]
 module = "tpc_store"
