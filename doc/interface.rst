@@ -130,14 +130,14 @@ Address Name           Access Reset    Content
 0x0B    GAIN3          RW     0x2000   gain of carrier 3
 ======= ============== ====== ======== ===================================================
 
-Status and counters live in the core and are copied to the ring side continuously. An event in the cycle in which its counter is cleared is counted after the clear. Parity errors of more than two reads in one cycle are counted within the next few cycles. A read returns the copy held at the ``ring_clk`` edge that takes its byte 2, in which every field was taken in the same ``clk_core`` cycle. The copy lags the core by at most 1 us. While the core is in reset, a read returns the last copy taken before the reset, and the cleared values follow within 1 us of its end. The counters and bits 2:0 are reset by ``rst_core_n``, and the copy on the ring side by ``rst_ring_n``.
+Status and counters live in the core and are copied to the ring side continuously. An event in the cycle in which its counter is cleared is counted after the clear. Parity errors of more than two reads in one cycle are counted within the next few cycles. A read returns the copy held at the ``ring_clk`` edge that takes its byte 2, in which every field was taken in the same ``clk_core`` cycle. The copy lags the core by at most 1 us. While the core is in reset, a read returns the last copy taken before the reset (or the reset values, when a ring reset came after that copy), and the cleared values follow within 1 us of its end. The counters and bits 2:0 are reset by ``rst_core_n``, and the copy on the ring side by ``rst_ring_n``.
 
 Settings crossing
 ~~~~~~~~~~~~~~~~~
 
 Every write to a ``GAIN`` register or to ``STATUS`` sends all four gains and the clear bits to the core in one transfer. The transfer is a four-phase request and acknowledge from a holding register that changes only while no request is raised. Writes that arrive during a transfer are merged, and one more transfer follows with the newest values. The clear bits of merged writes are ORed. The core applies a transfer between two descriptors, as described under Samples, and applies clear bits at once. A write to the same register while the core is taking an earlier transfer is never lost: the core ends with the newest value after at most two transfers. A write reaches the core within 200 ns, from the ``ring_clk`` edge that takes its byte 3 to the first ``clk_core`` edge at which a descriptor takes the new value. A descriptor accepted in the cycle in which a transfer arrives takes the earlier settings.
 
-A ring reset returns the four ``GAIN`` registers to 0x2000 and, once it has ended, sends them to the core in one transfer with no clear bits. A core reset makes the core ask for a transfer of the registers as they are. So from 200 ns after the later of the two resets has ended, the core applies to each carrier the gain that its ``GAIN`` register reads, whatever the order of the resets and however they overlap. A ring reset cuts a transfer that the core has not taken by the time the reset acts, and the clear bits that it carried are lost. A write whose byte 3 arrives on the first two edges after ``rst_ring_n`` falls updates its register until the reset acts, but never reaches the core, and its clear bits are not applied.
+A ring reset returns the four ``GAIN`` registers to 0x2000 and, once it has ended, sends them to the core in one transfer with no clear bits. A core reset makes the core ask for a transfer of the registers as they are. So from 200 ns after the later of the two resets has ended, the core applies to each carrier the gain that its ``GAIN`` register reads, whatever the order of the resets and however they overlap. A ring reset cuts a transfer that the core has not taken by the time the reset acts, so the clear bits of a write whose byte 3 came less than 200 ns before ``rst_ring_n`` falls may be lost. A write whose byte 3 is sampled on the first two edges after ``rst_ring_n`` falls updates its register until the reset acts, but never reaches the core, and its clear bits are not applied.
 
 Resets
 ------
@@ -153,7 +153,7 @@ Reset           Minimum length                    Action
 
 ``bs_ready``, ``smp_valid`` and ``ring_out_valid`` are low from the second edge of their clock after their reset falls until the reset has been released, so no port accepts or offers a transfer while the logic behind it is in reset. A transfer can still complete on the first two edges after the reset falls and belongs to normal operation. From the third edge on none completes, and that edge is the first at which the logic is reset.
 
-After ``rst_core_n`` rises the core asks the ring side for its settings and raises ``bs_ready`` once a full transfer has arrived and both twiddle tables are filled, at most 6,200 ``clk_core`` cycles after ``rst_core_n`` rises (256 table words of 24 CORDIC steps), provided the ring side is out of reset by then. A ring reset alone leaves the core's status and traffic alone, and the core applies the reset gains from the next descriptor after their transfer. A reset ends for the logic behind it on the second edge of its clock after the pin rises. A byte that arrives on the first edge after ``rst_ring_n`` falls is still forwarded, and later bytes are not forwarded until the reset has ended, so the ring must send nothing through this node until 4 ``ring_clk`` cycles after ``rst_ring_n`` rises (the ring quiet time). The first byte may arrive in the fifth cycle. The two resets may come in either order and may overlap, and together they act as each does alone. After power-up both must be applied.
+After ``rst_core_n`` rises the core asks the ring side for its settings and raises ``bs_ready`` once a full transfer has arrived and both twiddle tables are filled, at most 6,200 ``clk_core`` cycles after ``rst_core_n`` rises (256 table words of 24 CORDIC steps) or 50 ns after ``rst_ring_n`` rises, whichever is later. A ring reset alone leaves the core's status and traffic alone, and the core applies the reset gains from the next descriptor after their transfer. A reset ends for the logic behind it on the second edge of its clock after the pin rises. A byte that arrives on the first edge after ``rst_ring_n`` falls is still forwarded, and later bytes are not forwarded until the reset has ended, so the ring must send nothing through this node until 4 ``ring_clk`` cycles after ``rst_ring_n`` rises (the ring quiet time). The first byte may arrive in the fifth cycle. The two resets may come in either order and may overlap, and together they act as each does alone. After power-up both must be applied.
 
 Scan test
 ---------

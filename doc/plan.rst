@@ -170,6 +170,8 @@ A reset of either side alone must not look like a transfer, and after any reset 
 
 The pending transfer is what makes the order of the two resets free. Both synchronizers take two edges, so the logic behind the faster reset leaves it while the other side still runs. With both pins low together at their minimum lengths, the core is out of reset about 17 ns after the fall, but the ring side is reset only at its third ``ring_clk`` edge, 20 to 30 ns after the fall. In that window the ring side still runs from its power-up state and can hand the core random gains. Likewise a system that releases ``rst_core_n`` first lets the core fetch the ring side's power-up state, or gains written before a later ring reset. In each case the transfer left pending by the ring reset replaces what the core took, once the core's acknowledge has fallen.
 
+On the ring side a write updates its register at the edge after the one that samples byte 3. The holding register is loaded one edge later at the earliest, and the request rises one edge after that. A write whose byte 3 is sampled on the first or second edge after ``rst_ring_n`` falls therefore never raises a request before the ring side's reset acts on the third edge. The status crossing has the opposite hazard. A core reset can cut the status request while the ring side's synchronizer still passes it on, for up to three ``ring_clk`` cycles. So after a core reset the core waits 64 ``clk_core`` cycles (58 ns) before it loads the status holding register again.
+
 ``tpc_reset_sync`` synchronizes both the assertion and the release of each reset with two flip-flops and no asynchronous clear. An asynchronous assertion would reach ``bs_ready``, ``smp_valid`` and ``ring_out_valid`` and the clock-gate enables at any time, where it could split a transfer between the neighbour's flip-flops or cut a clock pulse short. The synchronizer's flip-flops are non-scan kit cells inside the wrapper, and test mode bypasses them. Its output gates the three port signals, and every other flip-flop takes it as a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset. Only control state is reset.
 
 Clock gating uses ``tpc_clock_gate`` (the kit's ICG, with its test enable on ``scan_en``) on each unit, each lane and the table loader. Each gate's enable is ORed with its unit's reset, so a synchronous reset reaches registers whose gate was closed, as it will be after power-up from any state or after a scan load. Each SRAM wrapper also clocks its macro through a gate of its own, opened by the macro's access enable (``ce``). The macros' Liberty charges 1.345 pJ on both edges of every clock cycle whatever ``ce_in`` does, 2.96 mW per macro at 1.1 GHz, and on the sustained workload the banks are accessed in 44 to 66% of the cycles and the twiddle tables in 78%. The eight SRAMs drew 23.8 mW of the 68.5 mW of cell power in run R18, and gated by access they are expected to draw about 7 mW less. This rests on the macros' typical-only view, so it is an estimate. The bank enables are registers and the table enable is an OR of registers, so the gate's enable settles early in the cycle. The SRAM gates take no reset term, unlike the unit gates, because nothing behind them must see a reset. With the term, the reset tree reached the gate enables against the macros' early clock and missed setup by 35 ps after the tree (run R20). The generators' gates are open while the loader writes, because their enable includes its write enable. In scan shift ``test_mode`` = 1, ``scan_en`` = 1, ``clk_core`` runs at 100 MHz and ``tpc_clock_mux`` clocks the ring domain from ``clk_core``, so each chain has one clock and needs no lockup latch.
