@@ -19,6 +19,7 @@ FLAG_ALTERNATIVE = 2
 FLAG_HOLD = 4
 
 BASE_GAINS = [0x2000, 0x2C00, 0x1A00, 0x3600]
+RESET_GAIN = 0x2000
 
 
 class Stream:
@@ -470,10 +471,20 @@ def gen_reset_core():
     return s
 
 
+def one_per_carrier(s, gain_set, descs=None, coded=None):
+    """A short symbol on each carrier, the first one a hold point."""
+    for carrier in range(4):
+        desc = descs[carrier] if descs else s.descriptor(48, 2, 2, pmi=4, carrier=carrier)
+        s.add(desc, coded[carrier] if coded else None, gain=gain_set[carrier], hold=carrier == 0)
+
+
 def gen_reset_ring():
     s = Stream("reset_ring", 808)
     gains = [0x1C00, 0x2E00, 0x1200, 0x3400]
+    written = [0x3000, 0x4000, 0x5000, 0x6000]
+    reset = [RESET_GAIN] * 4
     odd_gain3 = 0x2200
+    single_gain2 = 0x2800
 
     def traffic(count, gain_set, hold_first, carriers=(0, 1, 2, 3), sizes=(120, 144, 180, 240)):
         for i in range(count):
@@ -481,22 +492,26 @@ def gen_reset_ring():
             s.add(s.descriptor(s.rng.choice(sizes), i % 5, 2 + 2 * (i % 2), carrier=carrier),
                   gain=gain_set[carrier], hold=(hold_first and i == 0))
 
-    # mid-traffic after an even number of writes: the core keeps its gains
-    traffic(8, gains, True)
-    traffic(4, gains, True)
+    # power-up with the core reset first and no write: the reset gains
+    one_per_carrier(s, reset)
 
-    # after an odd number of writes
+    # ring reset with symbols in flight after writes of all four gains: the reset gains from then
+    # on, also after a STATUS write that clears nothing and after a write of one gain
+    traffic(4, written, True)
+    one_per_carrier(s, reset)
+    one_per_carrier(s, reset)
+    one_per_carrier(s, [RESET_GAIN, RESET_GAIN, single_gain2, RESET_GAIN])
+
+    # the same after an odd number of writes
     odd_set = list(gains)
     odd_set[3] = odd_gain3
     traffic(8, odd_set, True)
-    traffic(4, odd_set, True)
+    traffic(4, reset, True)
 
     # reset in each ring_clk cycle of a settings transfer and at a few clk_core offsets
-    for iteration in range(11):
-        new_gain0 = 0x2400 + 0x100 * iteration
-        traffic(5, gains, True, carriers=(1, 2, 3), sizes=(96, 120, 144, 192))
-        s.add(s.descriptor(24, iteration % 5, 4, carrier=0), gain=new_gain0, alt_gain=gains[0], hold=True)
-        s.add(s.descriptor(24, (iteration + 1) % 5, 2, carrier=1), gain=gains[1])
+    for _ in range(11):
+        traffic(3, gains, True, carriers=(1, 2, 3), sizes=(96, 120, 144, 192))
+        one_per_carrier(s, reset)
     return s
 
 

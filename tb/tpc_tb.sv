@@ -129,10 +129,17 @@ module tpc_tb;
     return random_state[63:32];
   endfunction
 
+  // Beats that differ are counted in errors and reported by report_beat, and every other error
+  // is printed up to 30 lines.
+  int fail_lines = 0;
+  int beat_errors = 0;
+
   task automatic fail(input string text);
     errors++;
-    if (errors <= 30)
+    if (fail_lines < 30) begin
+      fail_lines++;
       $display("%t ERROR: %s", $realtime, text);
+    end
   endtask
 
   // Clocks
@@ -257,6 +264,13 @@ module tpc_tb;
   logic [15:0] core_gain [4] = '{DEFAULT_GAIN, DEFAULT_GAIN, DEFAULT_GAIN, DEFAULT_GAIN};
   int settings_writes = 0;
 
+  // A ring reset sends the reset gains to the core, and a descriptor may take either value from
+  // the fall of rst_ring_n until 200 ns after the reset has ended. The driver offers no
+  // descriptor in that window.
+  localparam realtime WRITE_LATENCY = 200ns;
+  bit ring_gains_moving = 1'b0;
+  realtime ring_gains_due = 0;
+
   // Counter model, cleared by a core reset
   int drop_model = 0;
   int sat_model = 0;
@@ -292,6 +306,8 @@ module tpc_tb;
     if (s >= symbols_total)
       return 1'b0;
     if (s == stop_symbol && w == stop_word)
+      return 1'b0;
+    if (w == 0 && ring_gains_moving)
       return 1'b0;
     if (w == 0 && auto_gain && !dropped(s) && core_gain[carrier(s)] != symbol_gain(s))
       return 1'b0;
@@ -347,7 +363,8 @@ module tpc_tb;
         {drive_last, drive_data} <= stream_words[first_word(s) + w];
       end else begin
         drive_valid <= 1'b0;
-        if (w == 0 && s < symbols_total && !(s == stop_symbol && w == stop_word) && !gain_request) begin
+        if (w == 0 && s < symbols_total && !(s == stop_symbol && w == stop_word) && !gain_request &&
+            !ring_gains_moving) begin
           gain_request <= 1'b1;
           gain_request_carrier <= carrier(s);
           gain_request_value <= symbol_gain(s);
@@ -376,6 +393,7 @@ module tpc_tb;
 
   task automatic report_beat(input int s, input int b, input logic [264:0] got, input logic [264:0] want);
     errors++;
+    beat_errors++;
     if (reported_symbols >= 6)
       return;
     reported_symbols++;
@@ -574,10 +592,19 @@ module tpc_tb;
       fail("no descriptor offered in the first cycle after the core reset");
   endtask
 
+  task automatic hold_descriptors();
+    ring_gains_moving = 1'b1;
+    ring_gains_due = $realtime + 1ms;
+  endtask
+
   // Returns when the ring quiet time has passed, so the next frame starts in the fifth cycle.
+  // The caller makes sure that no descriptor is offered as the pin falls.
   task automatic ring_reset_now(input int cycles);
     $display("%t ring reset for %0d cycles", $realtime, cycles);
+    if (drive_valid && drv_word == 0)
+      fail("bench: a descriptor is offered as rst_ring_n falls");
     resets_started++;
+    hold_descriptors();
     ring_quiet = 1'b1;
     rst_ring_n = 1'b0;
     #(cycles * 10ns);
@@ -585,17 +612,35 @@ module tpc_tb;
     ring_reset_time = $realtime;
     foreach (ring_gain[c])
       ring_gain[c] = DEFAULT_GAIN;
-    repeat (3) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    ring_gains_due = $realtime + WRITE_LATENCY;
+    @(posedge ring_clk);
     ring_quiet = 1'b0;
   endtask
 
-  // Waits for the end of the bench's own frame, then resets the ring.
+  // Waits for the end of the bench's own frame and of any descriptor on offer, then resets the ring.
   task automatic ring_reset(input int cycles);
     ring_lock();
+    hold_descriptors();
+    @(negedge clk_core);
+    while (drive_valid && drv_word == 0)
+      @(negedge clk_core);
     @(negedge ring_clk);
     #1ns;
     ring_reset_now(cycles);
     ring_unlock();
+  endtask
+
+  // The reset gains reach the core
+  always @(posedge clk_core)
+    if (ring_gains_moving && $realtime >= ring_gains_due) begin
+      core_gain = ring_gain;
+      ring_gains_moving = 1'b0;
+    end
+
+  task automatic wait_write_latency();
+    if (last_byte_time + WRITE_LATENCY > $realtime)
+      #(last_byte_time + WRITE_LATENCY - $realtime);
   endtask
 
   task automatic wait_core_ready();
@@ -954,6 +999,23 @@ module tpc_tb;
     check_counters("ring");
   endtask
 
+  // Sends the symbols from hold point block to the next one and names the step if any of their
+  // beats differ, then reads the gains back.
+  task automatic send_block(input int block, input string what);
+    int errors_before = beat_errors;
+    run_to(hold(block + 1), 0);
+    drain();
+    if (beat_errors != errors_before)
+      fail($sformatf("%s: %0d beats differ from the model at the gains that GAIN0..3 hold", what,
+                     beat_errors - errors_before));
+    check_gains(what);
+  endtask
+
+  task automatic check_carriers(input int block, input string what);
+    wait_core_ready();
+    send_block(block, what);
+  endtask
+
   task automatic wait_beat(input int s, input int b);
     while (!(expected_queue.size() != 0 && expected_queue[0] == s && mon_beat >= b) && !symbols_done_through(s))
       @(posedge clk_core);
@@ -1038,52 +1100,84 @@ module tpc_tb;
       fail($sformatf("%s: first byte on ring_clk edge %0d after the reset, expected 5", what, protocol.first_byte_edge));
   endtask
 
-  task automatic ring_reset_mid_traffic(input int s, input string what);
-    wait_beat(s, 3);
+  // Stops the bit stream before symbol next and resets the ring while the symbols before it are
+  // still being transformed and sent. The driver goes on to symbol then once the reset gains are
+  // due, while the gains are read back.
+  task automatic ring_reset_in_flight(input int next, input int then, input string what);
+    run_to(next, 0);
+    if (expected_queue.size() == 0)
+      fail($sformatf("%s: no symbol in flight at the ring reset", what));
+    else if (expected_queue.size() == 1)
+      wait_beat(expected_queue[0], 3);
+    else
+      wait_beat(expected_queue[expected_queue.size() - 2], 3);
     take_settings_lock();
     ring_reset(4);
     read_after_ring_reset(what);
+    stop_symbol = then;
     check_gains(what);
     settings_lock = 1'b0;
   endtask
 
-  task automatic test_reset_ring();
+  // Power-up with the core reset first and the ring reset ring_delay cycles after it ends, by
+  // which time the core has fetched the ring side's power-up state. A start of zeros resets the
+  // ring side through its synchronizer, so the bench writes gains before any reset to give it a
+  // power-up state of other gains.
+  task automatic power_up_core_first(input int ring_delay);
+    logic [15:0] power_up_gains [4] = '{16'h3800, 16'h4800, 16'h5800, 16'h6800};
+    for (int c = 0; c < 4; c++) begin
+      ring_lock();
+      ring_write_frame(NODE, GAIN0 + 7'(c), power_up_gains[c]);
+      ring_unlock();
+    end
+    core_reset(16);
+    repeat (ring_delay) @(posedge clk_core);
+    ring_reset_now(4);
+    checks_on = 1'b1;
+  endtask
 
-    // mid-traffic after an even number of writes, the core keeps its gains
-    set_gains(test_gains);
+  task automatic test_reset_ring();
+    logic [15:0] written_gains [4] = '{16'h3000, 16'h4000, 16'h5000, 16'h6000};
+    auto_gain = 1'b0;
     gap_percent = 10;
     ready_percent = 90;
-    stop_symbol = hold(1);
-    ring_reset_mid_traffic(2, "ring reset after even writes");
-    run_to(hold(1), 0);
-    run_to(hold(2), 0);
-    drain();
 
-    // mid-traffic after an odd number of writes
+    // core reset first from power-up, no write
+    check_carriers(0, "core reset first from power-up");
+
+    // after writes of all four gains, reset with symbols in flight
+    for (int c = 0; c < 4; c++)
+      ring_write(GAIN0 + 7'(c), written_gains[c]);
+    wait_write_latency();
+    ring_reset_in_flight(hold(2), hold(3), "ring reset after writes of every gain");
+    send_block(2, "ring reset after writes of every gain");
+
+    // a STATUS write that clears nothing, then a write of one gain
+    ring_write(STATUS, 16'h0000);
+    wait_write_latency();
+    send_block(3, "STATUS write after the ring reset");
+    ring_write(GAIN0 + 2, 16'h2800);
+    wait_write_latency();
+    send_block(4, "one gain written after the ring reset");
+    check_counters("ring reset after writes of every gain");
+
+    // after an odd number of writes
     for (int c = 0; c < 3; c++)
       ring_write(GAIN0 + 7'(c), test_gains[c]);
     ring_write(GAIN0 + 3, 16'h2100);
     ring_write(GAIN0 + 3, 16'h2200);
-    settle();
-    core_gain = ring_gain;
-    stop_symbol = hold(3);
-    ring_reset_mid_traffic(hold(2) + 2, "ring reset after odd writes");
-    run_to(hold(3), 0);
-    run_to(hold(4), 0);
-    drain();
+    wait_write_latency();
+    ring_reset_in_flight(hold(6), hold(7), "ring reset after odd writes");
+    send_block(6, "ring reset after odd writes");
     check_counters("ring resets in traffic");
 
     // in each ring_clk cycle of a settings transfer and at a few clk_core offsets
-    // Gain 0 of the checked symbol may be the old or the new value, the other gains must be kept.
-    auto_gain = 1'b0;
     for (int iteration = 0; iteration < 11; iteration++) begin
       automatic int ring_cycles = iteration < 8 ? iteration : iteration - 6;
       automatic real offset_ns = iteration < 8 ? 2.0 : 2.0 + (iteration - 7) * 2.3 * period_ns;
       automatic realtime target;
       set_gains(test_gains);
-      stop_symbol = hold(5 + 2 * iteration);
-      stop_word = 0;
-      repeat (20) @(posedge clk_core);
+      run_to(hold(8 + 2 * iteration), 0);
       ring_lock();
       ring_write_frame(NODE, GAIN0, 16'h2400 + 16'(iteration * 16'h100));
       target = last_byte_time + ring_cycles * 10ns + offset_ns * 1ns;
@@ -1092,13 +1186,10 @@ module tpc_tb;
       ring_unlock();
       ring_reset_now(4);
       read_after_ring_reset("ring reset in a transfer");
-      check_gains("ring reset in a transfer");
-      run_to(hold(5 + 2 * iteration), 0);
-      settle();
-      run_to(hold(6 + 2 * iteration), 0);
-      drain();
+      stop_symbol = hold(9 + 2 * iteration);
+      send_block(8 + 2 * iteration, $sformatf("ring reset %0d ring_clk cycles and %0.1f ns after a gain write",
+                                              ring_cycles, offset_ns));
     end
-    auto_gain = 1'b1;
     run_all();
     check_counters("reset_ring");
   endtask
@@ -1132,6 +1223,7 @@ module tpc_tb;
     // enter with the ring side in reset, so the clock switch cannot upset it
     @(negedge ring_clk);
     #1ns;
+    hold_descriptors();
     rst_ring_n = 1'b0;
     ring_reset_time = $realtime;
     foreach (ring_gain[c])
@@ -1341,6 +1433,9 @@ module tpc_tb;
 
     if (test == "resets") begin
       test_resets();
+    end else if (test == "reset_ring") begin
+      power_up_core_first(200);
+      test_reset_ring();
     end else begin
       power_up();
       case (test)
@@ -1351,7 +1446,6 @@ module tpc_tb;
         "offsets": test_offsets();
         "ring": test_ring();
         "reset_core": test_reset_core();
-        "reset_ring": test_reset_ring();
         "drain_while_loading": test_drain_while_loading();
         "stress": test_stress();
         default: fail($sformatf("unknown test %s", test));
