@@ -515,9 +515,25 @@ def gen_reset_ring():
     return s
 
 
+# Both resets together with a gain write's transfer in each of its ring_clk cycles, and the core
+# reset first with the ring reset at each of a few lags
+RESETS_TOGETHER = 12
+RESETS_APART = 7
+
+
 def gen_resets():
     s = Stream("resets", 909)
+    descs = [s.descriptor(48, 2, 2, pmi=4, carrier=carrier) for carrier in range(4)]
+    coded = [s.coded_bits(desc) for desc in descs]
+    reset = [RESET_GAIN] * 4
+
+    # both resets from power-up, no write
+    one_per_carrier(s, reset, descs, coded)
+
     for step in range(4):
+        if step == 3:
+            for _ in range(RESETS_TOGETHER + RESETS_APART):
+                one_per_carrier(s, reset, descs, coded)
         s.add(s.descriptor(360, step % 5, 4, carrier=step), hold=True)
         s.add(s.descriptor(48, (step + 2) % 5, 2, carrier=(step + 1) % 4))
     return s

@@ -1281,7 +1281,11 @@ module tpc_tb;
   endtask
 
   task automatic test_resets();
-    // both resets at their minimum length from the power-up state
+    logic [15:0] apart_gains [4] = '{16'h3000, 16'h4000, 16'h5000, 16'h6000};
+    int apart_lags [7] = '{-30, 8, 20, 40, 60, 120, 216};
+    int block = 4;
+
+    // both resets at their minimum length from the power-up state, then no write
     repeat (10) @(posedge clk_core);
     @(negedge ring_clk);
     #1ns;
@@ -1297,10 +1301,12 @@ module tpc_tb;
     join
     core_gain = ring_gain;
     expect_access = 1'b1;
-    set_gains(base_gains);
-    wait_core_ready();
+    auto_gain = 1'b0;
     ready_percent = 90;
-    run_to(hold(1), 0);
+    check_carriers(0, "both resets from power-up");
+    auto_gain = 1'b1;
+    set_gains(base_gains);
+    run_to(hold(2), 0);
     drain();
     check_counters("both resets from power-up");
 
@@ -1313,7 +1319,7 @@ module tpc_tb;
     @(negedge clk_core);
     core_reset(16);
     wait_core_ready();
-    run_to(hold(2), 0);
+    run_to(hold(3), 0);
     drain();
     check_counters("core reset at minimum length");
 
@@ -1321,9 +1327,57 @@ module tpc_tb;
     ring_reset(4);
     read_after_ring_reset("ring reset at minimum length");
     check_gains("ring reset at minimum length");
-    run_to(hold(3), 0);
+    run_to(hold(4), 0);
     drain();
     check_counters("ring reset at minimum length");
+
+    // both at their minimum length, falling together just after the ring_clk edge that comes
+    // edges after the one that takes byte 3 of a gain write, so that the write's transfer is in
+    // each of its cycles, or before byte 3 arrives (-2 and -1)
+    auto_gain = 1'b0;
+    for (int edges = -2; edges < 10; edges++) begin
+      automatic int c = (edges + 2) % 4;
+      ring_lock();
+      fork
+        ring_write_frame(NODE, GAIN0 + 7'(c), 16'h3000 + 16'(edges + 2) * 16'h0300);
+        begin
+          repeat (5 + edges) @(posedge ring_clk);
+          #1ns;
+          fork
+            ring_reset_now(4);
+            core_reset(16);
+          join
+        end
+      join
+      ring_unlock();
+      core_gain = ring_gain;
+      check_carriers(block++, $sformatf("both resets %0d ring_clk cycles after a gain write", edges));
+    end
+
+    // the core reset first and the ring reset lag clk_core cycles after it falls, from while the
+    // core still fetches the written gains to 200 cycles after it has ended, and once the other way
+    foreach (apart_lags[i]) begin
+      automatic int lag = apart_lags[i];
+      for (int c = 0; c < 4; c++)
+        ring_write(GAIN0 + 7'(c), apart_gains[c]);
+      wait_write_latency();
+      @(negedge clk_core);
+      fork
+        begin
+          if (lag < 0)
+            #(-lag * period_ns * 1ns);
+          core_reset(16);
+        end
+        begin
+          if (lag > 0)
+            #(lag * period_ns * 1ns);
+          ring_reset_now(4);
+        end
+      join
+      core_gain = ring_gain;
+      check_carriers(block++, $sformatf("ring reset %0d cycles after the core reset", lag));
+    end
+    auto_gain = 1'b1;
 
     // test mode, where both reset pins act at once and the ring side runs on clk_core
     test_mode_resets();
