@@ -515,8 +515,7 @@ def gen_reset_ring():
     return s
 
 
-# Both resets together with a gain write's transfer in each of its ring_clk cycles, and the core
-# reset first with the ring reset at each of a few lags
+# Steps of the two reset sweeps of test=resets, as many as the bench makes
 RESETS_TOGETHER = 12
 RESETS_APART = 7
 

@@ -1121,10 +1121,11 @@ module tpc_tb;
 
   // Power-up with the core reset first and the ring reset ring_delay cycles after it ends, by
   // which time the core has fetched the ring side's power-up state. A start of zeros resets the
-  // ring side through its synchronizer, so the bench writes gains before any reset to give it a
-  // power-up state of other gains.
+  // ring side through its synchronizer on its first edges, so the bench then writes gains before
+  // any reset to give it a power-up state of other gains.
   task automatic power_up_core_first(input int ring_delay);
     logic [15:0] power_up_gains [4] = '{16'h3800, 16'h4800, 16'h5800, 16'h6800};
+    repeat (4) @(posedge ring_clk);
     for (int c = 0; c < 4; c++) begin
       ring_lock();
       ring_write_frame(NODE, GAIN0 + 7'(c), power_up_gains[c]);
