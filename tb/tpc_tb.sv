@@ -643,6 +643,51 @@ module tpc_tb;
       #(last_byte_time + WRITE_LATENCY - $realtime);
   endtask
 
+  // bs_ready after a core reset
+  // It must rise by the later of 6,200 clk_core cycles after rst_core_n rises and 50 ns after
+  // rst_ring_n rises. The bound is judged at the first clk_core edge past it, which samples
+  // bs_ready as the last edge within the bound left it. A pin that rises on a clock edge may not
+  // have stamped its rise time yet there, so the bound waits for a rise later than the last edge
+  // that saw the pin low.
+  localparam int READY_CYCLES = 6200;
+  localparam realtime READY_AFTER_RING = 50ns;
+  realtime core_rise_time = 0;
+  realtime ring_rise_time = 0;
+  realtime core_low_time = -1;
+  realtime ring_low_time = -1;
+  bit ready_pending = 1'b0;
+
+  always @(posedge rst_core_n)
+    core_rise_time = $realtime;
+
+  always @(posedge rst_ring_n)
+    ring_rise_time = $realtime;
+
+  function automatic realtime ready_due();
+    realtime core_due = core_rise_time + READY_CYCLES * period_ns * 1ns;
+    realtime ring_due = ring_rise_time + READY_AFTER_RING;
+    return core_due > ring_due ? core_due : ring_due;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      core_low_time = $realtime;
+    if (!rst_ring_n)
+      ring_low_time = $realtime;
+    if (!rst_core_n) begin
+      ready_pending <= 1'b1;
+    end else if (ready_pending && bs_ready === 1'b1) begin
+      ready_pending <= 1'b0;
+    end else if (ready_pending && core_rise_time > core_low_time && ring_rise_time > ring_low_time &&
+                 $realtime > ready_due()) begin
+      ready_pending <= 1'b0;
+      if (checks_on)
+        fail($sformatf("bs_ready still low %0.1f cycles after rst_core_n rose and %0.1f ns after rst_ring_n rose, bound %0d cycles or %0.0f ns",
+                       ($realtime - core_rise_time) / period_ns, $realtime - ring_rise_time, READY_CYCLES,
+                       READY_AFTER_RING));
+    end
+  end
+
   task automatic wait_core_ready();
     longint start = cycle;
     while (bs_ready !== 1'b1 && cycle - start < TABLE_FILL_LIMIT)
