@@ -478,6 +478,22 @@ def one_per_carrier(s, gain_set, descs=None, coded=None):
         s.add(desc, coded[carrier] if coded else None, gain=gain_set[carrier], hold=carrier == 0)
 
 
+# Gains of the carriers while the sticky bits are set, carrier 1 high enough to saturate
+STICKY_GAINS = [0x3000, 0xF000, 0x5000, 0x6000]
+
+
+def sticky_block(s, gain_set):
+    """A hold point, a dropped symbol and a symbol with saturated samples."""
+    s.add(s.descriptor(48, 1, 4, carrier=0), gain=gain_set[0], hold=True)
+    s.add_dropped(bad_descriptor(s, m=13))
+    saturating = s.add(s.descriptor(120, 4, 2, carrier=1), gain=gain_set[1])
+    assert saturating["saturations"] > 0
+
+
+# STATUS writes of test=reset_ring cut by a ring reset, one for each of the first three edges
+RING_CUT_STATUS = 3
+
+
 def gen_reset_ring():
     s = Stream("reset_ring", 808)
     gains = [0x1C00, 0x2E00, 0x1200, 0x3400]
@@ -511,6 +527,11 @@ def gen_reset_ring():
     # reset in each ring_clk cycle of a settings transfer and at a few clk_core offsets
     for _ in range(11):
         traffic(3, gains, True, carriers=(1, 2, 3), sizes=(96, 120, 144, 192))
+        one_per_carrier(s, reset)
+
+    # sticky bits and counters, then a STATUS write cut by a ring reset on each of three edges
+    sticky_block(s, STICKY_GAINS)
+    for _ in range(RING_CUT_STATUS):
         one_per_carrier(s, reset)
     return s
 

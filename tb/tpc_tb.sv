@@ -268,6 +268,7 @@ module tpc_tb;
   // the fall of rst_ring_n until 200 ns after the reset has ended. The driver offers no
   // descriptor in that window.
   localparam realtime WRITE_LATENCY = 200ns;
+  localparam realtime COPY_LAG = 1us;
   bit ring_gains_moving = 1'b0;
   realtime ring_gains_due = 0;
 
@@ -749,9 +750,8 @@ module tpc_tb;
   endfunction
 
   // Status and counters against the model
-  task automatic check_counters(input string what);
+  task automatic check_status(input string what);
     logic [15:0] value;
-    settle();
     ring_read(STATUS, value);
     if (value[0] !== desc_error_model || value[1] !== (parity_model != 0) || value[2] !== saturation_model ||
         value[8] !== 1'b1 || value[9] !== 1'b1 || value[7:3] !== 0 || value[15:10] !== 0)
@@ -760,6 +760,11 @@ module tpc_tb;
     expect_register(DROP_COUNT, 16'(drop_model > 16'hFFFF ? 16'hFFFF : drop_model), what);
     expect_register(PARITY_COUNT, 16'(parity_model), what);
     expect_register(SAT_COUNT, 16'(sat_model > 16'hFFFF ? 16'hFFFF : sat_model), what);
+  endtask
+
+  task automatic check_counters(input string what);
+    settle();
+    check_status(what);
     expect_register(SYMBOL_COUNT, 16'(symbols_sent_model), what);
   endtask
 
@@ -1184,6 +1189,7 @@ module tpc_tb;
 
   task automatic test_reset_ring();
     logic [15:0] written_gains [4] = '{16'h3000, 16'h4000, 16'h5000, 16'h6000};
+    logic [15:0] sticky_gains [4] = '{16'h3000, 16'hF000, 16'h5000, 16'h6000};
     auto_gain = 1'b0;
     gap_percent = 10;
     ready_percent = 90;
@@ -1236,6 +1242,48 @@ module tpc_tb;
       send_block(8 + 2 * iteration, $sformatf("ring reset %0d ring_clk cycles and %0.1f ns after a gain write",
                                               ring_cycles, offset_ns));
     end
+
+    // sticky bits and counters from a dropped symbol and saturated samples
+    set_gains(sticky_gains);
+    send_block(29, "sticky bits");
+    check_counters("sticky bits");
+    if (!desc_error_model || !saturation_model || drop_model == 0 || sat_model == 0)
+      fail("bench: status bits or counters still clear before the cut STATUS writes");
+
+    // a STATUS write with every clear bit, its byte 3 on the first, second or third ring_clk edge
+    // after rst_ring_n falls, with other gains written before it
+    for (int after_fall = 1; after_fall <= 3; after_fall++) begin
+      automatic string what = $sformatf("STATUS write with byte 3 on edge %0d after rst_ring_n fell", after_fall);
+      automatic realtime cut_time;
+      for (int c = 0; c < 4; c++)
+        ring_write(GAIN0 + 7'(c), written_gains[c]);
+      wait_write_latency();
+      ring_lock();
+      fork
+        ring_write_frame(NODE, STATUS, 16'h0007);
+        begin
+          repeat (5 - after_fall) @(posedge ring_clk);
+          #1ns;
+          ring_reset_now(4);
+        end
+      join
+      ring_unlock();
+      cut_time = last_byte_time;
+      read_after_ring_reset(what);
+      send_block(29 + after_fall, what);
+      if (cut_time + WRITE_LATENCY + COPY_LAG + 100ns > $realtime)
+        #(cut_time + WRITE_LATENCY + COPY_LAG + 100ns - $realtime);
+      check_status(what);
+    end
+
+    // the same clear when no reset cuts it
+    ring_write(STATUS, 16'h0007);
+    settle();
+    drop_model = 0;
+    sat_model = 0;
+    desc_error_model = 1'b0;
+    saturation_model = 1'b0;
+    check_counters("STATUS write after the cut ones");
     run_all();
     check_counters("reset_ring");
   endtask
