@@ -536,9 +536,11 @@ def gen_reset_ring():
     return s
 
 
-# Steps of the two reset sweeps of test=resets, as many as the bench makes
-RESETS_TOGETHER = 12
+# Steps of test=resets that end with a block at the reset gains, as many as the bench makes: the
+# sweep of both resets, the sweep of the ring reset against the core reset, and the late ring release
+RESETS_TOGETHER = 13
 RESETS_APART = 7
+RESETS_LATE_RING = 1
 
 
 def gen_resets():
@@ -552,10 +554,15 @@ def gen_resets():
 
     for step in range(4):
         if step == 3:
-            for _ in range(RESETS_TOGETHER + RESETS_APART):
+            for _ in range(RESETS_TOGETHER + RESETS_APART + RESETS_LATE_RING):
                 one_per_carrier(s, reset, descs, coded)
         s.add(s.descriptor(360, step % 5, 4, carrier=step), hold=True)
         s.add(s.descriptor(48, (step + 2) % 5, 2, carrier=(step + 1) % 4))
+        # sticky bits and counters to read through the long core reset
+        if step == 0:
+            s.add_dropped(bad_descriptor(s, m=13))
+            saturating = s.add(s.descriptor(120, 4, 2, carrier=1), gain=0xF000)
+            assert saturating["saturations"] > 0
     return s
 
 

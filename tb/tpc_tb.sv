@@ -1374,10 +1374,60 @@ module tpc_tb;
     check_counters("test mode");
   endtask
 
+  // Reads through a core reset held for 10 us, with status bits and counters set before it. They
+  // return the last copy before the reset until a ring reset inside it, the reset values after
+  // that, and the core's cleared values within 1 us of its end.
+  localparam int LONG_RESET_CYCLES = 11000;
+
+  task automatic expect_copy(input logic [15:0] status, input int drops, input int saturations, input int symbols,
+                             input string what);
+    expect_register(STATUS, status, what);
+    expect_register(DROP_COUNT, 16'(drops), what);
+    expect_register(SAT_COUNT, 16'(saturations), what);
+    expect_register(SYMBOL_COUNT, 16'(symbols), what);
+  endtask
+
+  task automatic long_core_reset();
+    logic [15:0] status = {6'b000000, 2'b11, 5'b00000, saturation_model, parity_model != 0, desc_error_model};
+    int drops = drop_model;
+    int saturations = sat_model;
+    int symbols = symbols_sent_model;
+    logic [15:0] value;
+    if (!desc_error_model || !saturation_model || drops == 0 || symbols == 0)
+      fail("bench: status bits or counters still clear before the long core reset");
+    @(negedge clk_core);
+    fork
+      core_reset(LONG_RESET_CYCLES);
+      begin
+        #(COPY_LAG + 500ns);
+        expect_copy(status, drops, saturations, symbols, "long core reset");
+        ring_reset(4);
+        read_after_ring_reset("ring reset inside a long core reset");
+        #(COPY_LAG + 500ns);
+        expect_copy(16'h0000, 0, 0, 0, "long core reset after a ring reset inside it");
+      end
+    join
+
+    // The core takes the settings within 200 ns of the end, so settings_applied reads 1 from
+    // 1.2 us. Byte 2 of the read comes about 25 ns after it starts.
+    #(core_reset_time + COPY_LAG + 220ns - $realtime);
+    ring_read(STATUS, value);
+    if (value[2:0] !== 3'b000 || value[9] !== 1'b1 || value[7:3] !== 0 || value[15:10] !== 0)
+      fail($sformatf("STATUS %h 1.2 us after a long core reset, expected settings_applied and no sticky bit", value));
+    expect_register(DROP_COUNT, 16'h0000, "1.2 us after a long core reset");
+    expect_register(SAT_COUNT, 16'h0000, "1.2 us after a long core reset");
+    expect_register(SYMBOL_COUNT, 16'h0000, "1.2 us after a long core reset");
+  endtask
+
+  // Release of the late ring reset in clk_core cycles after the core reset ends
+  localparam int LATE_RING_LAG = 6170;
+
   task automatic test_resets();
     logic [15:0] apart_gains [4] = '{16'h3000, 16'h4000, 16'h5000, 16'h6000};
     int apart_lags [7] = '{-30, 8, 20, 40, 60, 120, 216};
     int block = 4;
+    int late_ring_cycles;
+    real late_lag;
 
     // both resets at their minimum length from the power-up state, then no write
     repeat (10) @(posedge clk_core);
@@ -1404,10 +1454,10 @@ module tpc_tb;
     drain();
     check_counters("both resets from power-up");
 
-    // core alone, once while the tables fill and once after
-    @(negedge clk_core);
-    core_reset(16);
-    repeat (3000) @(posedge clk_core);
+    // core alone, first held for 10 us, then once while the tables fill
+    long_core_reset();
+    while (cycle - core_release_cycle < 3000)
+      @(posedge clk_core);
     if (bs_ready !== 1'b0)
       fail("bs_ready high 3000 cycles after the core reset");
     @(negedge clk_core);
@@ -1427,13 +1477,14 @@ module tpc_tb;
 
     // both at their minimum length, falling together just after the ring_clk edge that comes
     // edges after the one that takes byte 3 of a gain write, so that the write's transfer is in
-    // each of its cycles, or before byte 3 arrives (-2 and -1)
+    // each of its cycles, or before byte 3 arrives (byte 3 on the third, second or first edge
+    // after the fall for -3, -2 and -1)
     auto_gain = 1'b0;
-    for (int edges = -2; edges < 10; edges++) begin
-      automatic int c = (edges + 2) % 4;
+    for (int edges = -3; edges < 10; edges++) begin
+      automatic int c = (edges + 3) % 4;
       ring_lock();
       fork
-        ring_write_frame(NODE, GAIN0 + 7'(c), 16'h3000 + 16'(edges + 2) * 16'h0300);
+        ring_write_frame(NODE, GAIN0 + 7'(c), 16'h3000 + 16'(edges + 3) * 16'h0300);
         begin
           repeat (5 + edges) @(posedge ring_clk);
           #1ns;
@@ -1471,6 +1522,22 @@ module tpc_tb;
       core_gain = ring_gain;
       check_carriers(block++, $sformatf("ring reset %0d cycles after the core reset", lag));
     end
+
+    // the ring reset from the fall of the core reset until late in the table fill, so that the
+    // core waits for the ring side's transfer and the 50 ns term of the bs_ready bound decides
+    late_ring_cycles = int'((16 + LATE_RING_LAG) * period_ns / 10.0);
+    @(negedge ring_clk);
+    #1ns;
+    fork
+      ring_reset_now(late_ring_cycles);
+      core_reset(16);
+    join
+    late_lag = (ring_reset_time - core_reset_time) / period_ns;
+    if (late_lag < 6100.0 || late_lag >= 6200.0 || late_lag + READY_AFTER_RING / period_ns <= READY_CYCLES)
+      fail($sformatf("bench: rst_ring_n rose %0.1f cycles after rst_core_n, where the 50 ns term does not decide",
+                     late_lag));
+    core_gain = ring_gain;
+    check_carriers(block++, $sformatf("ring reset released %0.1f cycles after the core reset", late_lag));
     auto_gain = 1'b1;
 
     // test mode, where both reset pins act at once and the ring side runs on clk_core
