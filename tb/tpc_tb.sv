@@ -1409,7 +1409,7 @@ module tpc_tb;
     join
 
     // The core takes the settings within 200 ns of the end, so settings_applied reads 1 from
-    // 1.2 us. Byte 2 of the read comes about 25 ns after it starts.
+    // 1.2 us. Byte 2 of the read is taken 30 to 40 ns after it starts.
     #(core_reset_time + COPY_LAG + 220ns - $realtime);
     ring_read(STATUS, value);
     if (value[2:0] !== 3'b000 || value[9] !== 1'b1 || value[7:3] !== 0 || value[15:10] !== 0)
