@@ -130,3 +130,35 @@ C6   medium   The register move has no distance limit and the stage checks no  N
 One reported fault did not hold: that a leaf round taken back repeats the same moves in every later round. The stage stops at the first round taken back.
 
 The reviewer recomputed the port window (25.45 ps left after the tree's 20 ps) and the register budget (70 ps at the tree and 20 ps for routing and extraction) and found them to hold, provided the tree's arrivals are read as sign-off's clock report reads them. The tree stage takes each register midway between its early and late arrival, as sign-off's port check does, while the clock report takes the late arrival with the 5% derate, so a spread of 70 ps at the tree reads about 3.5 ps wider in the report.
+
+Settings crossing after the ring-reset repair
+---------------------------------------------
+
+A ring reset now leaves a settings transfer pending, which sends the reset values once the core's acknowledge has fallen, so that after any reset, in either order, the core ends with the gains that the ``GAIN`` registers hold. This change of the plan and the specification was reviewed by one reviewer who had only the requirements, the plan and the interface specification.
+
+==== ======== ================================================================ ================================================================ ==============================================
+Id   Severity Failing case                                                     Fix                                                              Covered by
+==== ======== ================================================================ ================================================================ ==============================================
+X1   medium   The plan's status crossing says only that the holding register   No change to the design. The core already waits 64 clk_core      sign-off's crossing check (status_hold to
+              changes while its request is low. A core reset can cut the       cycles (58 ns) after its reset before it loads the status        status_copy, qualified). A mixed copy cannot
+              request after 2.7 ns while the ring side's synchronizer still    holding register. The plan now says so.                          show in zero-delay simulation, so no bench
+              passes the pulse on and takes its copy up to three ring_clk                                                                       case covers it.
+              cycles later. A core that loads the holding register again right
+              after a 20 to 23 cycle reset changes it under that capture, and
+              the copy mixes old and cleared fields.
+X2   medium   "A write whose byte 3 arrives on the first two edges after       The plan states the latency: the register changes at the edge    ``test=reset_ring`` (a STATUS write with every
+              rst_ring_n falls never reaches the core" rests on the latency    after byte 3, the holding register one edge later at the         clear bit, byte 3 on the first, second or
+              from the write to the request, which no document fixed. With the earliest, and the request one edge after that, so the request    third edge after rst_ring_n falls) and
+              request one edge after the register write, a write sampled on    cannot rise before the reset acts on the third edge.             ``test=resets`` (a GAIN write with byte 3 on
+              the first edge would raise it at the second, and the core would                                                                   each edge from three before to nine after the
+              take its clear bits and gain.                                                                                                     fall)
+X3   low      "At most 6,200 cycles after rst_core_n rises, provided the ring  The bound is at most 6,200 clk_core cycles after rst_core_n      a bench check of the bound after every core
+              side is out of reset" fails when rst_ring_n rises late. Released rises or 50 ns after rst_ring_n rises, whichever is later.       reset of every run, and ``test=resets`` with
+              at cycle 6,190, the ring side runs again up to 30 ns later, and                                                                   rst_ring_n released 6,167 cycles after
+              bs_ready rises near cycle 6,227.                                                                                                  rst_core_n
+X4   low      A read during a long core reset is said to return the last copy  The specification adds that the read returns the reset values    ``test=resets`` (STATUS and the counters read
+              taken before the reset. A ring reset inside the core reset       when a ring reset came after that copy.                          during a 10 us core reset, before and after a
+              clears the ring side's copy, and the read returns 0.                                                                              ring reset inside it, and 1.2 us after it)
+==== ======== ================================================================ ================================================================ ==============================================
+
+The reviewer recomputed and found to hold the write latency (about 73 ns for a write merged behind a transfer that has just started, against 200 ns), the status copy's lag (about 100 ns against 1 us, and the cleared values about 70 ns after a core reset), the bound on ``bs_ready`` with the ring side already running (6,144 table steps and two release edges against 6,200), the window of the plan's power-up case (the core out of reset 15.5 to 16.4 ns after the pins fall, the ring side reset 20 to 30 ns after), the ring quiet time, and the time until every carrier's gain equals its register: at most 45 ns after a ring reset alone and about 105 ns after a core reset or both resets in either order. The cases worked without a fault were each reset alone in every phase of a transfer, with merged writes pending, both resets together, in either order and overlapping, a transfer taken before a core reset and again after it, and the settings-wanted level while the ring side is in reset.
