@@ -21,13 +21,17 @@ Run                              What it checks
 ``test=offsets``                 offsets up to 2^20 - 1, interleaved codewords, pi/2-BPSK phase
 ``test=ring``                    every register, frames for other nodes, short and long frames, a gain change with a symbol in flight, saturation count
 ``test=reset_core``              core reset in mid-traffic after an even and an odd number of writes, at several transfer positions, and a descriptor in the first cycle after it
-``test=reset_ring``              ring reset in mid-traffic and in each ring cycle of a settings transfer, a frame in the first cycle after the quiet time
-``test=resets``                  both resets at their minimum length, alone and together, from the random start state, and the reset pins in test mode
+``test=reset_ring``              core reset first from power-up, ring reset in mid-traffic after writes of every gain and in each ring cycle of a gain transfer, each followed by symbols on all four carriers at the gains
+                                 that GAIN0..3 read, a STATUS write and a single GAIN write after the ring reset, and STATUS clears cut by a ring reset on its first three edges
+``test=resets``                  both resets at their minimum length from power-up and with a gain write's transfer in each of its cycles, the ring reset at lags from -30 to 216 cycles after the core reset, a 10 us core
+                                 reset with reads during it and after a ring reset inside it, a late ring release against the bs_ready bound, and the reset pins in test mode
 ``test=drain_while_loading``     a finished symbol drains while the next one is paused in mid-payload
 ``test=stress`` (two seeds)      a random mix of the above
 ================================ ============================================================================================================================================================================================
 
-Protocol assertions run in every run: valid held with stable data, no transfer from the third clock edge after a reset falls, ring forwarding one cycle later, and no unknown control output after reset. RTL assertions check the bank rule (one access per bank and cycle), the read-to-write distance of every pass (at most 16 cycles) and the order of passes. All twelve runs pass in sign-off's bench check, with 18.6 s of simulation in all. Sign-off allows twelve runs at most, so a new case joins an existing run rather than adding one.
+Protocol assertions run in every run: valid held with stable data, no transfer from the third clock edge after a reset falls, ring forwarding one cycle later, and no unknown control output after reset. After every core reset ``bs_ready`` must rise within the bound of the interface specification (Resets). RTL assertions check the bank rule (one access per bank and cycle), the read-to-write distance of every pass (at most 16 cycles) and the order of passes. All twelve runs pass in sign-off's bench check, with 18.6 s of simulation in all. Sign-off allows twelve runs at most, so a new case joins an existing run rather than adding one.
+
+The RTL runs start from zeros, and from zeros the ring side's own synchronizer resets it before the pins do. The power-up case in which the core takes a random ring-side state is therefore reached in RTL only through states driven from the pins (a gain write's transfer in each of its cycles when both resets fall), and from random states only in sign-off's gate simulation (three random starts and all ones). Two RTL assertions, in ``tpc_store`` and ``tpc_scrambler``, are not held off by reset, so an RTL run from a random start (``+verilator+rand+reset+2``) stops at once. ``test=resets`` takes 218,842 of the 250,000 cycles that the bench's watchdog allows.
 
 No input at the pins can corrupt a stored word, so the parity error is raised in the SRAM simulation model instead (tb/models/fakeram7_2048x39.v), which the RTL and both netlists share. With ``+parity_flip=N`` the model of bank a0 inverts bit 38 of the first word it reads from its own clock edge N on. Bit 38 is the parity bit of the stored sample and the sample bits are left alone, so every beat still matches the reference model. In ``test=errors`` edge 1,643 falls while the first symbols are transformed, and word 17 of the bank is the one read, at 8,198.7 ns. The macro's clock is gated by its access enable, so the model counts only the bank's access cycles. Before the gate the same read was edge 9,020. From then on the run expects ``STATUS`` bit 1 and a ``PARITY_COUNT`` of 1, also after the descriptor error alone has been cleared, and both at 0 after the core reset at the end of the run. Run by hand on copies of the RTL, the case fails where ``parity_fail`` never rises and where the parity count and status bit have lost their reset.
 
