@@ -21,6 +21,12 @@ set site_width 0.054
 set tap_distance 25
 set macro_halo 2.0
 
+# Core of the outline handed to integration (die 314.442 x 243.000 um). The
+# parent has placed this L, so a change of the RTL keeps it and the starting
+# utilization moves a little instead. Empty sizes the core from the
+# utilization alone.
+set frozen_core_size {310.122 238.680}
+
 # macros, found by master and ordered by instance name
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,11 +65,14 @@ proc snap {value step} {
 # Build the L for a given core area: the notch is cut from the north-east
 # corner of a box 1.3 times wider than tall.
 proc build_outline {core_area} {
-    global aspect notch_width notch_height core_margin row_height site_width kit outline
+    global aspect notch_width notch_height core_margin row_height site_width kit outline frozen_core_size
     set height [expr {sqrt($core_area / ($aspect * (1.0 - $notch_width * $notch_height)))}]
     set width [expr {$aspect * $height}]
     set core_width [snap $width $site_width]
     set core_height [snap $height $row_height]
+    if {[llength $frozen_core_size] == 2} {
+        lassign $frozen_core_size core_width core_height
+    }
     set notch_x [snap [expr {$core_width * (1.0 - $notch_width)}] $site_width]
     set notch_y [snap [expr {$core_height * (1.0 - $notch_height)}] $row_height]
 
