@@ -59,6 +59,9 @@ R22   bf9401f  global route      -15.1       -0.04      +4.3       0         n/a
 R22   bf9401f  timing ECO        +14.4       0          +7.1       0         0     94,677   12,165        11 shift hold buffers, all kept, one functional, 5 SLVT leaf buffers
 R22   bf9401f  sign-off          +14.7       0          +7.1       0         0     94,917   12,175        SIGNOFF FAIL on three stale pending rows alone; every release 1.1 target met, 82.1 mW, skew 84.6 ps
 R23   bf9401f  sign-off          +14.7       0          +7.1       0         0     94,917   12,175        clean run of commit 698c844, every stage and figure as R22: SIGNOFF PASS; release 1.1
+R24   ec14f01  clock tree        -10.0       -0.02      +4.1       n/a       n/a   93,296   12,068        clean run of commit ec14f01, the settings-crossing repair; spread 78.2 ps on the estimate, 703 hold buffers
+R24   ec14f01  global route      -4.7        -0.01      +6.8       0         n/a   94,504   12,157        shift stage 114 hold buffers, global route 1,091 in two passes, 3.8% SLVT
+R24   ec14f01  sign-off          +15.6       0          +6.8       0         0     94,758   12,168        SIGNOFF FAIL on the die area alone (76,423 against 76,410 um2): the floorplan sized the die one site wider
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
 The records, by title:
@@ -86,6 +89,7 @@ The records, by title:
 * "R21: first clean build of the release 1.1 flow"
 * "R22: release 1.1 candidate"
 * "R23: release 1.1"
+* "R24: the settings-crossing repair, one site too wide"
 
 Trials on R18's databases, not runs of the whole design:
 
