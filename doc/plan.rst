@@ -179,18 +179,18 @@ Clock gating uses ``tpc_clock_gate`` (the kit's ICG, with its test enable on ``s
 Floorplan
 ---------
 
-The outline is an L: a bounding box 1.3 times as wide as it is tall with its north-east corner cut out, 35% of the width by 40% of the height. Its size follows from 52% starting utilization, which counts the cells after the scan swap, the taps and the macros over the L's core area. The flow reads the cell area from the synthesized netlist, so the die follows the RTL. For the netlist of run R10 the numbers are these.
+The outline is an L: a bounding box 1.3 times as wide as it is tall with its north-east corner cut out, 35% of the width by 40% of the height. Its size follows from 52% starting utilization, which counts the cells after the scan swap, the taps and the macros over the L's core area. The flow sized it from the synthesized netlist while the RTL was open. The outline of release 1.0 (die 314.442 by 243.000 um) has since been handed to integration, so the floorplan now keeps that core and lets the utilization move with the netlist instead, within the 52% +- 1 that check-floorplan holds it to. For the netlist of the current RTL the numbers are these.
 
 =================================== ====================
 Item                                Value
 =================================== ====================
-standard cells after the scan swap  11,133 um2
+standard cells after the scan swap  11,143 um2
 taps                                222 um2
 macros (six banks, two tables)      21,726 um2
-core area of the L                  63,591 um2
-starting utilization                52.02%
-die bounding box                    314.44 x 242.73 um
-notch, from its south-west corner   (205.90, 147.42) um
+core area of the L                  63,646 um2
+starting utilization                51.99%
+die bounding box                    314.442 x 243.000 um
+notch, from its south-west corner   (205.902, 147.420) um
 =================================== ====================
 
 The six banks stand in the west leg, top-aligned, in three facing pairs with their pins toward a channel between them, the left bank of each pair mirrored. Each channel holds its set's address, write and read registers. A placement blockage separates back-to-back banks of neighbouring sets. The strip under the banks takes the input path, the load and drain logic and the ring node, over the bit stream and ring pins on the south edge. The lanes, twiddle generators and output stage take the region under the notch, with the two twiddle tables on its east edge facing west and the sample pins on the notch's north-facing edge. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M7 vertical straps, M6 and M8 horizontal straps and M9 vertical straps, all trimmed to the L, and it is fed at M9 bumps on a 50 um grid per rail with VDD and VSS 25 um apart.

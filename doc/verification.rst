@@ -29,7 +29,7 @@ Run                              What it checks
 ``test=stress`` (two seeds)      a random mix of the above
 ================================ ============================================================================================================================================================================================
 
-Protocol assertions run in every run: valid held with stable data, no transfer from the third clock edge after a reset falls, ring forwarding one cycle later, and no unknown control output after reset. After every core reset ``bs_ready`` must rise within the bound of the interface specification (Resets). RTL assertions check the bank rule (one access per bank and cycle), the read-to-write distance of every pass (at most 16 cycles) and the order of passes. All twelve runs pass in sign-off's bench check, with 18.6 s of simulation in all. Sign-off allows twelve runs at most, so a new case joins an existing run rather than adding one.
+Protocol assertions run in every run: valid held with stable data, no transfer from the third clock edge after a reset falls, ring forwarding one cycle later, and no unknown control output after reset. After every core reset ``bs_ready`` must rise within the bound of the interface specification (Resets). RTL assertions check the bank rule (one access per bank and cycle), the read-to-write distance of every pass (at most 16 cycles) and the order of passes. All twelve runs pass in sign-off's bench check, with 18.4 s of simulation in all on run R25. Sign-off allows twelve runs at most, so a new case joins an existing run rather than adding one.
 
 The RTL runs start from zeros, and from zeros the ring side's own synchronizer resets it before the pins do. The power-up case in which the core takes a random ring-side state is therefore reached in RTL only through states driven from the pins (a gain write's transfer in each of its cycles when both resets fall), and from random states only in sign-off's gate simulation (three random starts and all ones). Two RTL assertions, in ``tpc_store`` and ``tpc_scrambler``, are not held off by reset, so an RTL run from a random start (``+verilator+rand+reset+2``) stops at once. ``test=resets`` takes 218,842 of the 250,000 cycles that the bench's watchdog allows.
 

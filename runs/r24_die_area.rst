@@ -33,7 +33,7 @@ The floorplan stage sizes the L from the synthesized cell area, swapped to scan,
 
    floorplan: die 314.50 x 243.00 um, notch at (205.96, 147.42), core 63659 um2, cells 11143 um2, taps 222 um2, macros 21726 um2, utilization 51.98%
 
-The die area goal of 76,410 um2 is release 1.1's outline as a bounding box, and the parent has placed that L. A wider die would also have moved the notch and every sample pin on its north-facing edge by 0.054 um. Commit e4ffaf6 makes the floorplan keep the core of the outline handed to integration (310.122 by 238.680 um) and lets the starting utilization move instead, which check-floorplan still holds to 52% +- 1. Run R25 builds that commit.
+The die area goal of 76,410 um2 is release 1.1's outline as a bounding box, and integration has that L. A wider die would also have moved the notch and every sample pin on its north-facing edge by 0.054 um. Commit e4ffaf6 makes the floorplan keep the core of the outline handed to integration (310.122 by 238.680 um) and lets the starting utilization move instead, which check-floorplan still holds to 52% +- 1. Run R25 builds that commit.
 
 Stages
 ------

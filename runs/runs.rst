@@ -62,6 +62,10 @@ R23   bf9401f  sign-off          +14.7       0          +7.1       0         0  
 R24   ec14f01  clock tree        -10.0       -0.02      +4.1       n/a       n/a   93,296   12,068        clean run of commit ec14f01, the settings-crossing repair; spread 78.2 ps on the estimate, 703 hold buffers
 R24   ec14f01  global route      -4.7        -0.01      +6.8       0         n/a   94,504   12,157        shift stage 114 hold buffers, global route 1,091 in two passes, 3.8% SLVT
 R24   ec14f01  sign-off          +15.6       0          +6.8       0         0     94,758   12,168        SIGNOFF FAIL on the die area alone (76,423 against 76,410 um2): the floorplan sized the die one site wider
+R25   ec14f01  clock tree        -18.9       -0.03      +5.8       n/a       n/a   93,501   12,082        clean run of commit e4ffaf6, the released outline kept; spread 72.3 ps on the estimate, 897 hold buffers
+R25   ec14f01  global route      -6.2        -0.02      +7.6       0         n/a   94,918   12,186        shift stage 174 hold buffers, global route 1,239 in two passes, 3.8% SLVT
+R25   ec14f01  timing ECO        +13.6       0          +7.1       0         0     94,923   12,187        7 threshold swaps, 2 SLVT leaf buffers, 5 shift hold buffers
+R25   ec14f01  sign-off          +13.6       0          +6.5       0         0     95,163   12,197        SIGNOFF PASS; skew 82.4 ps, 82.3 mW, capacitance 85.1% (flow figures fail)
 ===== ======== ================= =========== ========== ========== ========= ===== ======== ============= ==============================================
 
 The records, by title:
@@ -90,6 +94,7 @@ The records, by title:
 * "R22: release 1.1 candidate"
 * "R23: release 1.1"
 * "R24: the settings-crossing repair, one site too wide"
+* "R25: the settings-crossing repair on the released outline"
 
 Trials on R18's databases, not runs of the whole design:
 

@@ -4,42 +4,42 @@ The tpc block turns one carrier's rate-matched PUSCH bits into DFT-spread, preco
 
 ![Routed tpc, cells coloured by unit](doc/images/tpc_layout.png)
 
-The picture shows the routed L-shaped block of run R23 (release 1.1): the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
+The picture shows the routed L-shaped block of run R25: the six sample banks in the west leg (grey), the twiddle tables on the east edge, lane 0 and its twiddle generator in red, lane 1 and its twiddle generator in pink, the output stage in purple, the table loader in magenta, the store in blue, the address generator in light blue, the front end in green and cyan and the ring registers in brown. The black bars are the M9 bump pads of VDD and VSS.
 
 ## Targets and results
 
-Release 1.1 is commit 698c844, built as run R23 from a clean checkout without a stop at 8 threads (`make signoff THREADS=8 CPUS=0-7 SIGNOFF_ARGS=--record`, then `make views`, `make views-check`, `make views-check-bad` and `signoff run signoff/tpc.toml --release` on the same build, run record "R23: release 1.1"). It gave SIGNOFF PASS in both modes at every corner, on the RTL frozen at commit bf9401f. The earlier releases stay as they were built: release 1.0.1 is commit 4254215 (run R18) and release 1.0 is commit 54229f1 (run R17), both on the RTL frozen at commit b544ec8 and with one layout, where 1.0.1 changed only the hand-off views.
+The block to integrate is commit e4ffaf6, built as run R25 from a clean checkout without a stop at 8 threads (`make signoff THREADS=8 CPUS=0-7 SIGNOFF_ARGS=--record`, then `make views`, `make views-check`, `make views-check-bad` and `signoff run signoff/tpc.toml --release` on the same build, run record "R25: the settings-crossing repair on the released outline"). It gave SIGNOFF PASS in both modes at every corner. Its RTL is frozen at commit ec14f01, where a ring reset leaves a settings transfer pending, so that after any reset, in either order, the core applies the gains that GAIN0..3 read (interface specification, Settings crossing). The outline, pins, power grid and flow are those of release 1.1. The releases built from earlier RTL can apply gains after a reset that no register shows: release 1.1 is commit 698c844 (run R23, RTL frozen at commit bf9401f), and releases 1.0.1 and 1.0 are commits 4254215 (run R18) and 54229f1 (run R17), both on the RTL frozen at commit b544ec8 and with one layout, where 1.0.1 changed only the hand-off views. No ECO script or patch of an earlier layout is kept, because every release was built from its own RTL by the flow.
 
-| Target | Specification | R23 (release 1.1) | Source |
+| Target | Specification | R25 | Source |
 | --- | --- | --- | --- |
 | 3,240-point symbol interval | at most 12,000 cycles | 11,405 cycles | sign-off bench |
 | Bench on RTL and netlists | all runs pass | 12 of 12 on RTL (parity flip in the errors run), gate simulation 24 of 24 | sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
-| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met, worst +14.7 ps (func, SS) | sign-off slack |
-| Hold | no negative slack, 8 ps | met, worst +7.1 ps (func, FF) and +7.1 ps (shift, FF) | sign-off slack |
-| Port registers | within 5% of the period of the mean arrival | worst 27.5 ps against 45.45 ps | sign-off clocks |
-| Port paths, flow against sign-off | recorded | ECO within 2.8 ps of sign-off on every interface | flow-figures |
-| Clock skew | recorded | clk_core 78.4 ps in sign-off, 84.6 ps in the clock report (target 90 ps); ring_clk 24.8 ps | sign-off clocks, clock-report |
-| Cells | about 50,000 planned, limit 100,000 | 84,726 after synthesis, 94,917 placed | sign-off size |
-| Hold buffers | recorded | 2,123 in all stages (tree 794, shift 214, global route 1,103, ECO 12) | hold_buffers.tcl, ECO log |
+| Setup, clk_core 1.1 GHz | no negative slack at SS, 5% OCV, 27 ps | met, worst +13.6 ps (func, SS) | sign-off slack |
+| Hold | no negative slack, 8 ps | met, worst +7.1 ps (func, FF) and +6.5 ps (shift, FF) | sign-off slack |
+| Port registers | within 5% of the period of the mean arrival | worst 25.7 ps against 45.45 ps | sign-off clocks |
+| Port paths, flow against sign-off | recorded | ECO within 1.1 ps of sign-off on every interface | flow-figures |
+| Clock skew | recorded | clk_core 74.9 ps in sign-off, 82.4 ps in the clock report (target 90 ps); ring_clk 16.1 ps in the clock report | sign-off clocks, clock-report |
+| Cells | about 50,000 planned, limit 100,000 | 84,725 after synthesis, 95,163 placed | sign-off size |
+| Hold buffers | recorded | 2,315 in all stages (tree 897, shift 174, global route 1,239, ECO 5) | hold_buffers.tcl, ECO log |
 | Outline | L, 1.3:1, notch 35% by 40%, die area goal 76,410 um2 | 314.44 x 243.00 um, 76,409 um2, core 63,646 um2 at 52.01% | sign-off goals, check-floorplan |
-| SLVT share | at most 25% | 3.7% (3,549 of 94,677 cells) | check-floorplan |
+| SLVT share | at most 25% | 3.9% (3,657 of 94,923 cells) | check-floorplan |
 | Scan | eight chains within one flop | 8 chains of 1,147 or 1,148 | check-floorplan, scan-shift |
 | Signals on M1 to M7, DRC, LVS | no signal above M7, no marker beyond a stock block's | pass, no router violation | sign-off routing, drc, lvs |
-| Static IR drop | at most 3% per rail | VDD 2.06%, VSS 1.69% | sign-off ir |
-| Power | recorded | 82.1 mW at TT on the sustained workload (estimate, typical-only SRAM model) | sign-off power |
-| Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | missed: 84.6% | flow-figures |
+| Static IR drop | at most 3% per rail | VDD 2.03%, VSS 1.70% | sign-off ir |
+| Power | recorded | 82.3 mW at TT on the sustained workload (estimate, typical-only SRAM model) | sign-off power |
+| Global-route capacitance | within 10% of extracted for 90% of nets over 10 um | missed: 85.1% | flow-figures |
 | Global-route margin | no endpoint that meets it fails sign-off | 0 of 19,085 | flow-figures |
-| Hand-off views against the flat timing | every port within 10 ps, abstract pins and obstructions as drawn | met: every port within 6.58 ps in functional mode and 3.38 ps in shift, at both corners; abstract as drawn | views-check |
+| Hand-off views against the flat timing | every port within 10 ps, abstract pins and obstructions as drawn | met: every port within 6.27 ps in functional mode and 3.64 ps in shift, at both corners; abstract as drawn | views-check |
 
-The project's scan shift, reset simulation, floorplan check, clock report, port correlation and power groups pass on R23's layout, and `signoff run --release` on the same build gave SIGNOFF PASS (30 checks passed, the record check among them). R23 repeats the layout of run R22 (every stage database and report the same byte for byte, apart from 6 bytes of the global-route database and the date stamps of the GDS), since the commits after R22's changed only documents, records and the pending list. One figure of the requirements is missed: 84.6% of the nets over 10 um have their global-route capacitance within 10% of extraction, against 90%. Four estimates were tried (run record "R13 capacitance: where the global-route estimate misses extraction"), and the misses left are nets over the macros and nets of 50 um and more, whose coupling to their neighbours the layer RC cannot know. `make signoff` therefore ends failed on `flow-figures` alone, and by the requirements, which ask both flow figures to hold on the signing run, the block is not signed off. The same holds for releases 1.0 and 1.0.1 (85.1%). The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
+The project's scan shift, reset simulation, floorplan check, clock report, port correlation and power groups pass on R25's layout. R25 is a new layout, because the changed netlist places differently everywhere, and every figure above is its own. One figure of the requirements is missed: 85.1% of the nets over 10 um have their global-route capacitance within 10% of extraction, against 90%. Four estimates were tried (run record "R13 capacitance: where the global-route estimate misses extraction"), and the misses left are nets over the macros and nets of 50 um and more, whose coupling to their neighbours the layer RC cannot know. `make signoff` therefore ends failed on `flow-figures` alone, and by the requirements, which ask both flow figures to hold on the signing run, the block is not signed off. The same holds for every release before it. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
 
 What is open stands in signoff/pending, a row for each with its figure and cause.
 
 | Row | Figure | Cause |
 | --- | --- | --- |
-| flow_capacitance | 84.6% of nets over 10 um within 10% on R23, 85.1% on R18, against 90% | coupling to neighbouring wires, which the layer RC cannot know, over the macros and on long nets |
+| flow_capacitance | 85.1% of nets over 10 um within 10% on R25, 84.6% on R23, against 90% | coupling to neighbouring wires, which the layer RC cannot know, over the macros and on long nets |
 
 ### Release 1.1
 
@@ -51,20 +51,20 @@ Release 1.1 reworks the clock tree, the hold repair and the power of 1.0.1 on th
 - The shift stage times scan shift with the scan enable free, as sign-off does, and the ECO keeps a shift hold buffer only where the functional setup through it keeps the ECO's margin (record "Shift stage with the scan enable free").
 - Holding each lane in one region under the notch was tried at global placement and not kept, because it cost wire and routing overflow (record "Lane regions in global placement"). The lanes are still placed in two clusters.
 
-| Figure | R18 (release 1.0.1) | Release 1.1 target | R23 (release 1.1) |
-| --- | --- | --- | --- |
-| Power at TT, sustained workload (sign-off) | 92.46 mW | at most 88.0 mW | 82.13 mW |
-| Hold buffers, all stages | 4,167 | at most 2,500 | 2,123 |
-| Register skew at SS, clock report | 131.4 ps | at most 90 ps | 84.6 ps |
-| Setup, worst, SS | +10.1 ps | at least +10 ps | +14.7 ps |
-| Hold, worst, FF, functional and shift | +6.1 and +4.4 ps | at least +5 ps each | +7.1 and +7.1 ps |
-| Port registers from the mean | 27.8 ps | at most 30 ps | 27.5 ps |
-| Static IR drop, VDD and VSS | 2.14% and 2.16% | at most 2.2% | 2.06% and 1.69% |
-| SLVT share | 3.8% | at most 5% | 3.7% |
-| Global-route capacitance within 10% | 85.1% | 90% | missed: 84.6% |
-| Global-route margin | 0 of 19,077 | 0 | 0 of 19,085 |
+| Figure | R18 (release 1.0.1) | Release 1.1 target | R23 (release 1.1) | R25 |
+| --- | --- | --- | --- | --- |
+| Power at TT, sustained workload (sign-off) | 92.46 mW | at most 88.0 mW | 82.13 mW | 82.33 mW |
+| Hold buffers, all stages | 4,167 | at most 2,500 | 2,123 | 2,315 |
+| Register skew at SS, clock report | 131.4 ps | at most 90 ps | 84.6 ps | 82.4 ps |
+| Setup, worst, SS | +10.1 ps | at least +10 ps | +14.7 ps | +13.6 ps |
+| Hold, worst, FF, functional and shift | +6.1 and +4.4 ps | at least +5 ps each | +7.1 and +7.1 ps | +7.1 and +6.5 ps |
+| Port registers from the mean | 27.8 ps | at most 30 ps | 27.5 ps | 25.7 ps |
+| Static IR drop, VDD and VSS | 2.14% and 2.16% | at most 2.2% | 2.06% and 1.69% | 2.03% and 1.70% |
+| SLVT share | 3.8% | at most 5% | 3.7% | 3.9% |
+| Global-route capacitance within 10% | 85.1% | 90% | missed: 84.6% | missed: 85.1% |
+| Global-route margin | 0 of 19,077 | 0 | 0 of 19,085 | 0 of 19,085 |
 
-Two things that the plan asks of the clock tree are not met in 1.1. The twiddle tables are clocked 10.8 and 15.2 ps after their writers at SS, where the plan asks for a 40 ps lead, because the RTL clocks them from their generator's branch, and table 1 takes 300 hold buffers for it. The tree stage also prints no clock slew of its own and moves a register to a leaf with no limit on the distance (design review, row C6), so a slew like R21's 88 ps is first seen by sign-off.
+Two things that the plan asks of the clock tree are not met in 1.1 or in R25. The twiddle tables are clocked level with their writers at SS on R25 (0.0 and -0.5 ps of lead, 10.8 and 15.2 ps after them on R23), where the plan asks for a 40 ps lead, because the RTL clocks them from their generator's branch, and table 1 takes 263 hold buffers for it (300 on R23). The tree stage also prints no clock slew of its own and moves a register to a leaf with no limit on the distance (design review, row C6), so a slew like R21's 88 ps is first seen by sign-off. On R25 the worst clock slew is 25.8 ps against sign-off's 60 ps.
 
 ## Layout of the repository
 
