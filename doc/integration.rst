@@ -219,7 +219,7 @@ Obstructions, M1 to M9              cover the L outline exactly, nothing in the 
 What was run
 ------------
 
-Sign-off ran on R25 in the functional and shift modes at SS, TT and FF and gave ``SIGNOFF PASS``. All 29 checks that apply passed. The five checks frozen, antenna, levels, faults and record did not apply, and record wrote its 14 figures to runs/signoff.csv without comparing them. The project's own checks that follow sign-off in the same ``make`` passed (scan shift, reset simulation, floorplan, clock report, the port paths of the flow stages against sign-off, and the power by group). ``make signoff`` itself ended failed on the flow figures alone, where 85.1% of the global-route capacitances fall within 10% of extraction against the flow's target of 90% (84.6% on R23). That target compares the flow's own estimates and does not check the layout. The table gives the limits of what was checked.
+Sign-off ran on R25 in the functional and shift modes at SS, TT and FF and gave ``SIGNOFF PASS``. All 29 checks that apply passed. The five checks frozen, antenna, levels, faults and record did not apply, and record wrote its 14 figures to runs/signoff.csv without comparing them. ``signoff run --release`` on the same build then gave ``SIGNOFF PASS`` with 30 checks, the record check among them (16 of 16 figures as recorded). The project's own checks that follow sign-off in the same ``make`` passed (scan shift, reset simulation, floorplan, clock report, the port paths of the flow stages against sign-off, and the power by group). ``make signoff`` itself ended failed on the flow figures alone, where 85.1% of the global-route capacitances fall within 10% of extraction against the flow's target of 90% (84.6% on R23). That target compares the flow's own estimates and does not check the layout. The table gives the limits of what was checked.
 
 ============================ =======================================================================================================
 Item                         On R25

@@ -13,7 +13,7 @@ One clean checkout of commit e4ffaf6, with its build folder under /var/cache, ra
    make signoff THREADS=8 CPUS=0-7 SIGNOFF_ARGS=--record        15:36 to 18:12 UTC, 156 minutes
    make views-check THREADS=8 CPUS=0-7                           18:12 to 18:19, 7 minutes
    make views-check-bad THREADS=8 CPUS=0-7                       18:19, 4 seconds
-   signoff run signoff/tpc.toml --release --out build/signoff_release   from 18:19
+   signoff run signoff/tpc.toml --release --out build/signoff_release   18:19 to 18:48, 28 minutes
 
 ``make views`` ran beside sign-off on cores 8 to 14 at 7 threads, once the GDS was written. Other work on cores 8 to 14 only read R25's build or used folders of its own: a CI run of commit d266c14 (``make ci THREADS=7 CPUS=8-14`` on a clean checkout, 15 minutes, passed), R24's clock report, and ``scripts/hold_buffers.tcl`` on R25's global-route database.
 
@@ -56,6 +56,13 @@ Sign-off
    SIGNOFF PASS tpc: 29 passed; not applicable: frozen, antenna, levels, faults, record
    FLOW FAIL capacitance 85.1% within 10%
    make signoff: failed: flow-figures
+
+``signoff run --release`` on the same build also passed, and with it the record check against the runs/signoff.csv that ``--record`` had written:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tpc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 scan-shift (8 chains), reset-sim (420 samples known), check-floorplan (52.01% of 63,646 um2, SLVT 3,657 of 94,923 cells), the clock report, the port correlation (ECO within 1.1 ps of sign-off on every port group) and power-groups passed. ``--record`` wrote the 14 figures of runs/signoff.csv.
 

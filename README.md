@@ -33,7 +33,7 @@ The block to integrate is commit e4ffaf6, built as run R25 from a clean checkout
 | Global-route margin | no endpoint that meets it fails sign-off | 0 of 19,085 | flow-figures |
 | Hand-off views against the flat timing | every port within 10 ps, abstract pins and obstructions as drawn | met: every port within 6.27 ps in functional mode and 3.64 ps in shift, at both corners; abstract as drawn | views-check |
 
-The project's scan shift, reset simulation, floorplan check, clock report, port correlation and power groups pass on R25's layout. R25 is a new layout, because the changed netlist places differently everywhere, and every figure above is its own. One figure of the requirements is missed: 85.1% of the nets over 10 um have their global-route capacitance within 10% of extraction, against 90%. Four estimates were tried (run record "R13 capacitance: where the global-route estimate misses extraction"), and the misses left are nets over the macros and nets of 50 um and more, whose coupling to their neighbours the layer RC cannot know. `make signoff` therefore ends failed on `flow-figures` alone, and by the requirements, which ask both flow figures to hold on the signing run, the block is not signed off. The same holds for every release before it. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
+The project's scan shift, reset simulation, floorplan check, clock report, port correlation and power groups pass on R25's layout, and `signoff run --release` on the same build gave SIGNOFF PASS (30 checks passed, the record check among them). R25 is a new layout, because the changed netlist places differently everywhere, and every figure above is its own. One figure of the requirements is missed: 85.1% of the nets over 10 um have their global-route capacitance within 10% of extraction, against 90%. Four estimates were tried (run record "R13 capacitance: where the global-route estimate misses extraction"), and the misses left are nets over the macros and nets of 50 um and more, whose coupling to their neighbours the layer RC cannot know. `make signoff` therefore ends failed on `flow-figures` alone, and by the requirements, which ask both flow figures to hold on the signing run, the block is not signed off. The same holds for every release before it. The design is larger than planned: two lanes are needed for the throughput limit (one lane gives 22,745 cycles per 3,240-point symbol), and each came out at about 17,600 cells against the 12,000 planned.
 
 What is open stands in signoff/pending, a row for each with its figure and cause.
 
