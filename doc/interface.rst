@@ -94,7 +94,7 @@ The gain of a symbol is the ``GAIN`` register of carrier tag[1:0] as applied in 
 Throughput
 ~~~~~~~~~~
 
-A 3,240-point symbol takes at most 12,000 cycles of ``clk_core`` in steady state, with back-to-back symbols offered and ``smp_ready`` held high. The loading of the next symbol and the draining of the previous one overlap the transform. The block maps one constellation point per cycle, so it takes payload words at up to one per cycle into a short buffer and on average at the rate of the mapper (one word per 16 cycles at QPSK, one per 4 at 256QAM). On an idle block the scrambler first jumps to the symbol's offset, so the last payload word of a symbol is accepted at most 45 cycles later than one point per cycle from its first descriptor word would give.
+A 3,240-point symbol takes at most 12,000 cycles of ``clk_core`` in steady state, with back-to-back symbols offered and ``smp_ready`` held high. The loading of the next symbol and the draining of the previous one overlap the transform. The block maps one constellation point per cycle, so it takes payload words at up to one per cycle into a short buffer and on average at the rate of the mapper (one word per 16 cycles at QPSK, one per 4 at 256QAM). On an idle block the scrambler first jumps to the symbol's offset, so the last payload word of a symbol is accepted at most 49 cycles later than one point per cycle from its first descriptor word would give.
 
 Register ring
 -------------
